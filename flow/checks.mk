@@ -12,7 +12,7 @@ SCAN_CHAINS   ?= $(FLOW_REPORTS)/3_scan_chains.tsv
 CHECK_RUN = timeout 1800 $(ORFS) NUM_CORES=$(CHECK_THREADS) run
 
 .PHONY: check-final check-final-floorplan check-final-clock check-final-capture check-final-scan \
-  check-final-xcheck check-capture check-capture-negative
+  check-final-xcheck check-capture check-capture-negative check-ring-negative
 
 # Every check runs, one at a time, and the target fails if any of them did.
 check-final:
@@ -64,3 +64,19 @@ check-capture-negative:
 	grep -q "FAIL: hold slack .* from the core tree to the mgmt tree" $(FLOW_LOGS)/$(CHECK_STEM)_check_late_capture.log
 	grep -qE "^ +-[0-9.]+ ps  .* -> u_reg_bridge/u_acknowledge_sync/first_stage" $(FLOW_LOGS)/$(CHECK_STEM)_check_late_capture.log
 	@echo "check-capture-negative: the capture check rejected the late capture clock"
+
+# The floorplan check must reject a routed database in which a foreign net
+# crosses the PLL ring.
+RING_BAD_ODB = $(CHECK_WORK)/$(CHECK_STEM)_ring_wire.odb
+
+check-ring-negative:
+	@mkdir -p $(CHECK_WORK)
+	$(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/floorplan/make_ring_wire.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_ring_wire \
+	  GOOD_ODB=$(CHECK_ODB) BAD_ODB=$(RING_BAD_ODB)
+	! $(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_check_ring_wire \
+	  CHECK_ODB=$(RING_BAD_ODB) CHECK_AFTER_PLACEMENT=1
+	grep -q "FAIL: 3 wire shapes of 1 foreign net in the PLL ring" $(FLOW_LOGS)/$(CHECK_STEM)_check_ring_wire.log
+	grep -q "^ *core_rst_n M5 " $(FLOW_LOGS)/$(CHECK_STEM)_check_ring_wire.log
+	grep -q "^ *core_rst_n VIA45 " $(FLOW_LOGS)/$(CHECK_STEM)_check_ring_wire.log
+	grep -q "^ *core_rst_n M4 patch " $(FLOW_LOGS)/$(CHECK_STEM)_check_ring_wire.log
+	@echo "check-ring-negative: the floorplan check rejected the foreign wire in the PLL ring"

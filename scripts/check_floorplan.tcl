@@ -6,6 +6,34 @@ proc overlaps { a b } {
 proc box_of { rect } {
   list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
 }
+proc microns { box } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  format "(%.3f %.3f) to (%.3f %.3f) um" {*}[lmap value $box { expr { $value / double($dbu) } }]
+}
+proc shape_layer { shape } {
+  if { ![$shape isVia] } {
+    return [[$shape getTechLayer] getName]
+  }
+  if { [$shape getTechVia] != "NULL" } {
+    return [[$shape getTechVia] getName]
+  }
+  return [[$shape getVia] getName]
+}
+proc sbox_layer { sbox } {
+  if { ![$sbox isVia] } {
+    return [[$sbox getTechLayer] getName]
+  }
+  if { [$sbox getTechVia] != "NULL" } {
+    return [[$sbox getTechVia] getName]
+  }
+  return [[$sbox getBlockVia] getName]
+}
+proc fail_with_examples { message examples } {
+  fail $message
+  foreach example [lrange $examples 0 4] {
+    puts "      $example"
+  }
+}
 
 if { [catch {
 
@@ -61,8 +89,11 @@ if { $pll == "NULL" || [[$pll getMaster] getName] != "fxi_pll" } {
   error "instance u_pll of fxi_pll is missing"
 }
 set pll_box [box_of [$pll getBBox]]
-set ring [list [expr { [lindex $pll_box 0] - [um $ring_width] }] [expr { [lindex $pll_box 1] - [um $ring_width] }] \
-  [expr { [lindex $pll_box 2] + [um $ring_width] }] [expr { [lindex $pll_box 3] + [um $ring_width] }]]
+set ring_margin [um $ring_width]
+set ring [list [expr { max([lindex $pll_box 0] - $ring_margin, [$core xMin]) }] \
+  [expr { max([lindex $pll_box 1] - $ring_margin, [$core yMin]) }] \
+  [expr { min([lindex $pll_box 2] + $ring_margin, [$core xMax]) }] \
+  [expr { min([lindex $pll_box 3] + $ring_margin, [$core yMax]) }]]
 if { [lindex $ring 2] < [$core xMax] - [um 1] || [lindex $ring 1] > [$core yMin] + [um 1] } {
   fail "the PLL ring is not in the south-east corner of the core"
 } else {
@@ -72,19 +103,22 @@ if { [$pll getOrient] != "R0" } {
   fail "PLL orientation [$pll getOrient], its pins must face north and west (R0)"
 }
 
+# RING CELLS
 set intruders {}
 foreach inst [$block getInsts] {
-  if { $inst != $pll && [$inst isPlaced] && [overlaps [box_of [$inst getBBox]] $ring] } {
-    lappend intruders [$inst getName]
+  set box [box_of [$inst getBBox]]
+  if { $inst != $pll && [$inst isPlaced] && [overlaps $box $ring] } {
+    lappend intruders "[$inst getName] ([[$inst getMaster] getName]) [microns $box]"
   }
 }
 if { [llength $intruders] > 0 } {
-  fail "[llength $intruders] cells in the PLL ring, for example [lindex $intruders 0]"
+  fail_with_examples "[llength $intruders] cells in the PLL ring [microns $ring]" $intruders
 } else {
-  pass "PLL ring free of cells"
+  pass "PLL ring [microns $ring] free of cells"
 }
 
-set straps 0
+# RING STRAPS
+set straps {}
 foreach net_name { VDD VSS } {
   set net [$block findNet $net_name]
   if { $net == "NULL" } {
@@ -93,62 +127,103 @@ foreach net_name { VDD VSS } {
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if { [overlaps [box_of $sbox] $ring] } {
-        incr straps
+      set box [box_of $sbox]
+      if { [overlaps $box $ring] } {
+        lappend straps "$net_name [sbox_layer $sbox] [microns $box]"
       }
     }
   }
 }
-if { $straps > 0 } {
-  fail "$straps core strap shapes in the PLL ring"
+if { [llength $straps] > 0 } {
+  fail_with_examples "[llength $straps] core strap shapes in the PLL ring" $straps
 } else {
   pass "PLL ring free of core straps"
 }
 
-set pll_nets {}
+# RING WIRING
+# The wire's own box and shape calls cannot be read from this OpenROAD's Tcl,
+# so the wires are decoded. The path iterator gives segments and vias as
+# boxes but skips the router's patches, which a second pass reads from the
+# wire data. Nets on the PLL's own pins, VDDA and VSSA among them, may cross.
 foreach iterm [$pll getITerms] {
   if { [$iterm getNet] != "NULL" } {
-    lappend pll_nets [$iterm getNet]
+    set pll_net([[$iterm getNet] getName]) 1
   }
 }
 set routed 0
-set foreign {}
-set ring_unread 0
-set shape [odb::dbShape]
+set patches 0
+set own_shapes 0
+set foreign_nets 0
+set foreign_shapes {}
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
+  set name [$net getName]
+  if { $name == "VDD" || $name == "VSS" } {
+    continue
+  }
+  set crossings {}
   set wire [$net getWire]
-  if { $wire == "NULL" || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
-    continue
-  }
-  incr routed
-  if { [lsearch -exact $pll_nets $net] >= 0 } {
-    continue
-  }
-  # This OpenROAD returns the wire's box as an optional that Tcl cannot read,
-  # so the ring's wiring cannot be checked here and the check fails.
-  if { [catch { set wire_box [box_of [$wire getBBox]] } message] } {
-    fail "PLL ring wiring not checked, the wire shapes of [$net getName] cannot be read: $message"
-    set ring_unread 1
-    break
-  }
-  if { ![overlaps $wire_box $ring] } {
-    continue
-  }
-  for { set index 0 } { $index < [$wire count] } { incr index } {
-    $wire getShape $index $shape
-    if { [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $ring] } {
-      lappend foreign [$net getName]
-      break
+  if { $wire != "NULL" } {
+    incr routed
+    $path_iterator begin $wire
+    while { [$path_iterator getNextPath $path] } {
+      while { [$path_iterator getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if { [overlaps $box $ring] } {
+          lappend crossings "$name [shape_layer $shape] [microns $box]"
+        }
+      }
+    }
+
+    # A patch is stored as its opcode (14) and three operands (11), each
+    # holding one offset from the current point.
+    $decoder begin $wire
+    while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+      if { $opcode != $::odb::dbWireDecoder_RECT } {
+        continue
+      }
+      set index [$decoder getJunctionId]
+      set codes [lmap offset { 0 1 2 3 } { expr { [$wire getOpcode [expr { $index + $offset }]] & 31 } }]
+      if { $codes != {14 11 11 11} } {
+        error "cannot decode the patch at $index of net $name (opcodes $codes)"
+      }
+      lassign [$decoder getPoint] x y
+      lassign [lmap offset { 0 1 2 3 } { $wire getData [expr { $index + $offset }] }] x1 y1 x2 y2
+      set box [list [expr { $x + min($x1, $x2) }] [expr { $y + min($y1, $y2) }] \
+        [expr { $x + max($x1, $x2) }] [expr { $y + max($y1, $y2) }]]
+      incr patches
+      if { [overlaps $box $ring] } {
+        lappend crossings "$name [[$decoder getLayer] getName] patch [microns $box]"
+      }
     }
   }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set box [box_of $sbox]
+      if { [overlaps $box $ring] } {
+        lappend crossings "$name [sbox_layer $sbox] [microns $box]"
+      }
+    }
+  }
+
+  if { [info exists pll_net($name)] } {
+    incr own_shapes [llength $crossings]
+  } elseif { [llength $crossings] > 0 } {
+    incr foreign_nets
+    lappend foreign_shapes {*}$crossings
+  }
 }
-if { $routed == 0 } {
+if { [llength $foreign_shapes] > 0 } {
+  set nets [expr { $foreign_nets == 1 ? "net" : "nets" }]
+  fail_with_examples "[llength $foreign_shapes] wire shapes of $foreign_nets foreign $nets in the PLL ring" $foreign_shapes
+} elseif { $routed == 0 } {
   pass "no signal wires yet, PLL ring wiring not checked"
-} elseif { $ring_unread } {
-} elseif { [llength $foreign] > 0 } {
-  fail "[llength $foreign] foreign nets cross the PLL ring, for example [lindex $foreign 0]"
 } else {
-  pass "only PLL nets cross the PLL ring"
+  pass "PLL ring wiring only of the [array size pll_net] PLL nets ($own_shapes shapes), $routed routed nets and $patches patches read"
 }
 
 # PINS
