@@ -12,16 +12,18 @@ SCAN_CHAINS   ?= $(FLOW_REPORTS)/3_scan_chains.tsv
 CHECK_RUN = timeout 1800 $(ORFS) NUM_CORES=$(CHECK_THREADS) run
 
 .PHONY: check-final check-final-floorplan check-final-clock check-final-capture check-final-scan \
-  check-final-xcheck check-capture check-capture-negative check-ring-negative
+  check-final-xcheck check-capture check-capture-negative check-ring-negative check-layer-negative
 
-# Every check runs, one at a time, and the target fails if any of them did.
+# Every check runs, one at a time, and so does every bad input that a check
+# must reject. The target fails at the end if any of them did.
 check-final:
 	@test -f $(CHECK_ODB) || { echo "check-final: $(CHECK_ODB) not found"; exit 1; }
 	@test -z "$(CHECK_SPEF)" || test -f $(CHECK_SPEF) || { echo "check-final: $(CHECK_SPEF) not found"; exit 1; }
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile.inc -j1 --keep-going \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF="$(CHECK_SPEF)" CHECK_WORK=$(CHECK_WORK) SCAN_CHAINS=$(SCAN_CHAINS) \
-	  check-final-floorplan check-final-clock check-final-capture check-final-scan check-final-xcheck
-	@echo "check-final: every check passed on $(CHECK_ODB)"
+	  check-final-floorplan check-final-clock check-final-capture check-final-scan check-final-xcheck \
+	  check-ring-negative check-layer-negative check-capture-negative
+	@echo "check-final: every check passed on $(CHECK_ODB) and rejected its bad input"
 
 check-final-floorplan:
 	$(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_check_floorplan \
@@ -80,3 +82,19 @@ check-ring-negative:
 	grep -q "^ *core_rst_n VIA45 " $(FLOW_LOGS)/$(CHECK_STEM)_check_ring_wire.log
 	grep -q "^ *core_rst_n M4 patch " $(FLOW_LOGS)/$(CHECK_STEM)_check_ring_wire.log
 	@echo "check-ring-negative: the floorplan check rejected the foreign wire in the PLL ring"
+
+# The floorplan check must reject a database in which a signal net goes up to
+# M8.
+LAYER_BAD_ODB = $(CHECK_WORK)/$(CHECK_STEM)_high_wire.odb
+
+check-layer-negative:
+	@mkdir -p $(CHECK_WORK)
+	$(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/floorplan/make_high_wire.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_high_wire \
+	  GOOD_ODB=$(CHECK_ODB) BAD_ODB=$(LAYER_BAD_ODB)
+	! $(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_check_high_wire \
+	  CHECK_ODB=$(LAYER_BAD_ODB) CHECK_AFTER_PLACEMENT=1
+	grep -q "FAIL: 3 wire shapes of 1 signal net above M7" $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
+	grep -q "^ *test_mode VIA78 " $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
+	grep -q "^ *test_mode M8 (" $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
+	grep -q "^ *test_mode M8 patch " $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
+	@echo "check-layer-negative: the floorplan check rejected the signal wire on M8"

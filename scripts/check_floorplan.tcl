@@ -10,23 +10,18 @@ proc microns { box } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   format "(%.3f %.3f) to (%.3f %.3f) um" {*}[lmap value $box { expr { $value / double($dbu) } }]
 }
-proc shape_layer { shape } {
+# A via is named by itself and placed at the level of its top layer. Wire
+# shapes give their block vias by getVia, strap shapes by getBlockVia.
+proc shape_layer { shape block_via } {
   if { ![$shape isVia] } {
-    return [[$shape getTechLayer] getName]
+    set layer [$shape getTechLayer]
+    return [list [$layer getName] [$layer getRoutingLevel]]
   }
-  if { [$shape getTechVia] != "NULL" } {
-    return [[$shape getTechVia] getName]
+  set via [$shape getTechVia]
+  if { $via == "NULL" } {
+    set via [$shape $block_via]
   }
-  return [[$shape getVia] getName]
-}
-proc sbox_layer { sbox } {
-  if { ![$sbox isVia] } {
-    return [[$sbox getTechLayer] getName]
-  }
-  if { [$sbox getTechVia] != "NULL" } {
-    return [[$sbox getTechVia] getName]
-  }
-  return [[$sbox getBlockVia] getName]
+  return [list [$via getName] [[$via getTopLayer] getRoutingLevel]]
 }
 proc fail_with_examples { message examples } {
   fail $message
@@ -129,7 +124,7 @@ foreach net_name { VDD VSS } {
     foreach sbox [$swire getWires] {
       set box [box_of $sbox]
       if { [overlaps $box $ring] } {
-        lappend straps "$net_name [sbox_layer $sbox] [microns $box]"
+        lappend straps "$net_name [lindex [shape_layer $sbox getBlockVia] 0] [microns $box]"
       }
     }
   }
@@ -140,42 +135,27 @@ if { [llength $straps] > 0 } {
   pass "PLL ring free of core straps"
 }
 
-# RING WIRING
+# WIRE SHAPES
 # The wire's own box and shape calls cannot be read from this OpenROAD's Tcl,
 # so the wires are decoded. The path iterator gives segments and vias as
 # boxes but skips the router's patches, which a second pass reads from the
-# wire data. Nets on the PLL's own pins, VDDA and VSSA among them, may cross.
-foreach iterm [$pll getITerms] {
-  if { [$iterm getNet] != "NULL" } {
-    set pll_net([[$iterm getNet] getName]) 1
-  }
-}
-set routed 0
-set patches 0
-set own_shapes 0
-set foreign_nets 0
-set foreign_shapes {}
+# wire data. Each shape comes back as its layer or via, its routing level
+# and its box.
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { $name == "VDD" || $name == "VSS" } {
-    continue
-  }
-  set crossings {}
+proc net_shapes { net } {
+  global path_iterator path path_shape decoder
+  set shapes {}
   set wire [$net getWire]
   if { $wire != "NULL" } {
-    incr routed
     $path_iterator begin $wire
     while { [$path_iterator getNextPath $path] } {
       while { [$path_iterator getNextShape $path_shape] } {
         set shape [$path_shape cget -shape]
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if { [overlaps $box $ring] } {
-          lappend crossings "$name [shape_layer $shape] [microns $box]"
-        }
+        lappend shapes [list {*}[shape_layer $shape getVia] \
+          [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
       }
     }
 
@@ -189,24 +169,52 @@ foreach net [$block getNets] {
       set index [$decoder getJunctionId]
       set codes [lmap offset { 0 1 2 3 } { expr { [$wire getOpcode [expr { $index + $offset }]] & 31 } }]
       if { $codes != {14 11 11 11} } {
-        error "cannot decode the patch at $index of net $name (opcodes $codes)"
+        error "cannot decode the patch at $index of net [$net getName] (opcodes $codes)"
       }
       lassign [$decoder getPoint] x y
       lassign [lmap offset { 0 1 2 3 } { $wire getData [expr { $index + $offset }] }] x1 y1 x2 y2
-      set box [list [expr { $x + min($x1, $x2) }] [expr { $y + min($y1, $y2) }] \
-        [expr { $x + max($x1, $x2) }] [expr { $y + max($y1, $y2) }]]
-      incr patches
-      if { [overlaps $box $ring] } {
-        lappend crossings "$name [[$decoder getLayer] getName] patch [microns $box]"
-      }
+      set layer [$decoder getLayer]
+      lappend shapes [list "[$layer getName] patch" [$layer getRoutingLevel] \
+        [list [expr { $x + min($x1, $x2) }] [expr { $y + min($y1, $y2) }] \
+          [expr { $x + max($x1, $x2) }] [expr { $y + max($y1, $y2) }]]]
     }
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      set box [box_of $sbox]
-      if { [overlaps $box $ring] } {
-        lappend crossings "$name [sbox_layer $sbox] [microns $box]"
-      }
+      lappend shapes [list {*}[shape_layer $sbox getBlockVia] [box_of $sbox]]
+    }
+  }
+  return $shapes
+}
+
+# RING WIRING
+# Nets on the PLL's own pins, VDDA and VSSA among them, may cross the ring.
+foreach iterm [$pll getITerms] {
+  if { [$iterm getNet] != "NULL" } {
+    set pll_net([[$iterm getNet] getName]) 1
+  }
+}
+set routed 0
+set patches 0
+set own_shapes 0
+set foreign_nets 0
+set foreign_shapes {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { $name == "VDD" || $name == "VSS" } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    incr routed
+  }
+  set crossings {}
+  foreach shape [net_shapes $net] {
+    lassign $shape layer level box
+    if { [string match "* patch" $layer] } {
+      incr patches
+    }
+    if { [overlaps $box $ring] } {
+      lappend crossings "$name $layer [microns $box]"
     }
   }
 
@@ -411,39 +419,39 @@ if { [llength $off_track] > 0 } {
 }
 
 # ROUTING LAYERS
-set top_layer [$tech findLayer $::env(MAX_ROUTING_LAYER)]
 if { $::env(MAX_ROUTING_LAYER) != "M7" } {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), signals must stay on M1 to M7"
 }
-set high_nets {}
-set layers_unread 0
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set routed 0
+set high_nets 0
+set high_shapes {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { $wire == "NULL" || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
     continue
   }
-  # The shape reader of this OpenROAD fails on routed wires, and then the
-  # check fails rather than pass unread nets.
-  if { [catch { $wire getShape 0 $shape } message] } {
-    fail "signal layers not checked, the wire shapes of [$net getName] cannot be read: $message"
-    set high_nets {}
-    set layers_unread 1
-    break
+  if { [$net getWire] != "NULL" } {
+    incr routed
   }
-  for { set index 0 } { $index < [$wire count] } { incr index } {
-    $wire getShape $index $shape
-    set layer [$shape getTechLayer]
-    if { $layer != "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel] } {
-      lappend high_nets [$net getName]
-      break
+  set high {}
+  foreach shape [net_shapes $net] {
+    lassign $shape layer level box
+    if { $level > $top_level } {
+      lappend high "[$net getName] $layer [microns $box]"
     }
   }
+  if { [llength $high] > 0 } {
+    incr high_nets
+    lappend high_shapes {*}$high
+  }
 }
-if { $layers_unread } {
-} elseif { [llength $high_nets] > 0 } {
-  fail "[llength $high_nets] signal nets above M7, for example [lindex $high_nets 0]"
+if { [llength $high_shapes] > 0 } {
+  set nets [expr { $high_nets == 1 ? "net" : "nets" }]
+  fail_with_examples "[llength $high_shapes] wire shapes of $high_nets signal $nets above M7" $high_shapes
+} elseif { $routed == 0 } {
+  pass "no signal wires yet, signal layers not checked"
 } else {
-  pass "signal routing layers M1 to M7"
+  pass "signal wiring of $routed routed nets on M1 to M7"
 }
 
 # SCAN CHAINS

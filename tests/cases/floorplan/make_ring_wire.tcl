@@ -8,8 +8,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set pll_box [[$block findInst u_pll] getBBox]
 set net [$block findNet core_rst_n]
-if { $net == "NULL" || [$net getWire] == "NULL" } {
-  puts "ERROR: core_rst_n is missing or not routed"
+if { $net == "NULL" } {
+  puts "ERROR: net core_rst_n is missing"
   exit 1
 }
 
@@ -19,8 +19,13 @@ set y_high [expr { [$pll_box yMax] + round(3.0 * $dbu) }]
 set patch_x [expr { ([$pll_box xMin] + [$pll_box xMax]) / 2 }]
 set patch_y [expr { [$pll_box yMin] - round(2.0 * $dbu) }]
 
+# An unrouted database gets a wire of its own for the net.
 set encoder [odb::dbWireEncoder]
-$encoder append [$net getWire]
+if { [$net getWire] == "NULL" } {
+  $encoder begin [odb::dbWire_create $net]
+} else {
+  $encoder append [$net getWire]
+}
 $encoder newPath [$tech findLayer M5] ROUTED
 $encoder addPoint $x $y_low
 $encoder addPoint $x $y_high
