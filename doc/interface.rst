@@ -308,6 +308,11 @@ Member ``m`` occupies 0x2000 + 0x1000 m to 0x2FFF + 0x1000 m. Offsets:
      - RO
      - 0
      - [31:0] PHY map bits [32k+31:32k], k = 0 to 7
+   * - 0x010
+     - SLOT_BREAKS
+     - RO
+     - 0
+     - [15:0] sent entries that break the calendar slot order, saturating at 0xFFFF
    * - 0x100 + 8r
      - RULE_CTRL[r]
      - RW
@@ -343,6 +348,8 @@ Member ``m`` occupies 0x2000 + 0x1000 m to 0x2FFF + 0x1000 m. Offsets:
      - RW
      - none
      - [27:0] substitute calendar entry ``e``, 0 to 63
+
+SLOT_BREAKS is cleared by the core reset only. It stays at 0 in traffic, through frame lock and its loss, SPACING writes and DELAY increases. A DELAY write that drops entries adds at most 1. The rule is in the Dinajpur-FXI specification (Data path, Slot check).
 
 Rule ``r`` runs from 0 to ``RULES_PER_MEMBER - 1``. Offsets 0x105 to 0x107 of each rule are unmapped. The tables are memories, so their contents after power-up are undefined and a reset does not clear them.
 

@@ -94,6 +94,20 @@ The line keeps a fill count ``F``, the number of written entries not yet read. I
 
 With ``d = 0`` and ``F = 0`` the entry takes a bypass copy of equal latency instead of the memory. Cycles without a write send nothing, and ``tx_data`` is then 0. A sent entry carries both blocks as received, an invalid one included. When DELAY is written with a value below ``F``, the ``F - d`` oldest entries are dropped at once and ``F`` becomes ``d``. A value above ``F`` needs no action, because entries then accumulate until ``F = d``. The new value is always compared with ``F`` and never with the old setting, so a second write during a fill replaces the first. After reset ``F = 0``, so the output stays invalid until ``d`` entries have been written, and an entry that was never written is never read.
 
+Slot check
+~~~~~~~~~~
+
+Each member checks that calendar slots keep their order through the delay line. We examine the sent entries in order, lane 0 before lane 1, and skip invalid lanes. The check holds an expected slot, which is 0 after the core reset.
+
+- A valid block with slot tag 31 carries no slot and sets the expected slot to 0.
+- A valid block with slot tag ``s`` is a break when ``s`` differs from the expected slot. It sets the expected slot to ``s + 1``, or to 0 when ``s`` is 19 or more.
+
+An entry that holds a break adds 1 to SLOT_BREAKS, which saturates at 0xFFFF, so a reading of 0 always means that no break was seen. The count is made two cycles after the entry reaches the read register, before its blocks reach the transmit port.
+
+The framer gives slot 0 to the first data block after each overhead block and after frame lock is set, and it tags slot 31 from the moment lock drops or SPACING is written. Lock, lock loss, SPACING writes and the core reset therefore give no break, and neither does a DELAY increase, because no entry is lost and no unwritten entry is sent. A DELAY decrease drops ``F - d`` entries at once. The first slotted block sent after the drop is then a break, unless it happens to carry the expected slot or an unslotted block comes first. A decrease thus counts 0 or 1.
+
+The slot tags and valids are taken into registers of their own beside the read registers, from the memory word and the bypass copy, so the check puts no load on the path into the corruption engine.
+
 Corruption engine
 ~~~~~~~~~~~~~~~~~
 

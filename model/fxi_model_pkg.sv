@@ -10,6 +10,7 @@ package fxi_model_pkg;
   localparam int SPACING_RESET = 1023;
   localparam int PLL_DIV_RESET = 10;
   localparam bit [63:0] SUBSTITUTE_BITS = 64'h0000_FFFF_FFFF_0000;
+  localparam bit [4:0] NO_SLOT = 5'd31;
 
   typedef bit [65:0] block_t;
   typedef bit [63:0] payload_t;
@@ -18,6 +19,7 @@ package fxi_model_pkg;
     bit       overhead;
     bit [2:0] blk;
     bit [4:0] frame;
+    bit [4:0] slot;
   } tag_t;
 
   // One delay line entry: both lanes of one input cycle with at least one valid
@@ -74,6 +76,7 @@ package fxi_model_pkg;
     REG_CRC_ERRORS,
     REG_MISMATCHES,
     REG_LOCK_LOSSES,
+    REG_SLOT_BREAKS,
     REG_PHY_MAP,
     REG_RULE_CTRL,
     REG_RULE_MASK_LO,
@@ -148,6 +151,8 @@ package fxi_model_pkg;
     end else if (offset >= 12'h008 && offset <= 12'h00F) begin
       result.kind = REG_PHY_MAP;
       result.index = offset - 12'h008;
+    end else if (offset == 12'h010) begin
+      result.kind = REG_SLOT_BREAKS;
     end else if (offset >= 12'h100 && offset < 12'h100 + 8 * rules_per_member && offset[2:0] <= 3'd4) begin
       result.index = (offset - 12'h100) >> 3;
       result.writable = 1'b1;
@@ -370,12 +375,13 @@ package fxi_model_pkg;
       endcase
     endfunction
 
-    // One valid block in stream order; returns its overhead tag
+    // One valid block in stream order; returns its overhead and slot tags
     function tag_t push(block_t block);
       tag_t result;
       bit pattern;
       payload_t payload;
       result = '0;
+      result.slot = NO_SLOT;
       pattern = is_pattern(block);
       payload = block[65:2];
       table_write = 1'b0;
@@ -413,7 +419,10 @@ package fxi_model_pkg;
           if (state == LOCKED && frame_tagged && (count % segment) == 0) begin
             // Decode first: under Verilator 5.046 the call cleared a tag assigned before it.
             decode(count / segment, payload);
-            result = '{overhead: 1'b1, blk: 3'(count / segment), frame: 5'(frame)};
+            result = '{overhead: 1'b1, blk: 3'(count / segment), frame: 5'(frame), slot: NO_SLOT};
+          end
+          if (state == LOCKED && (count % segment) != 0) begin
+            result.slot = 5'(((count % segment) - 1) % 20);
           end
         end
       endcase
@@ -469,6 +478,35 @@ package fxi_model_pkg;
     function void restart();
       oldest = next_write;
       delay = 0;
+    endfunction
+  endclass
+
+  // SLOT CHECK
+  // Sent entries in order, lane 0 first. A block without a slot counts as slot 19, so the next
+  // slot is 0. An entry counts at most one break.
+  function automatic bit [4:0] slot_after(bit [4:0] slot);
+    return (slot < 5'd19) ? slot + 5'd1 : 5'd0;
+  endfunction
+
+  class fxi_slot_model;
+    bit [4:0]  expected;
+    bit [15:0] breaks;
+
+    function new();
+      expected = 5'd0;
+      breaks = '0;
+    endfunction
+
+    function void push(bit [1:0] valid, bit [4:0] slot [2]);
+      bit broken;
+      broken = 1'b0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (valid[lane]) begin
+          if (slot[lane] != NO_SLOT && slot[lane] != expected) broken = 1'b1;
+          expected = slot_after(slot[lane]);
+        end
+      end
+      if (broken && breaks != 16'hFFFF) breaks++;
     endfunction
   endclass
 

@@ -14,7 +14,8 @@ module fxi_delay_line (
   output logic [1:0]   out_valid,
   output logic [1:0]   out_overhead,
   output logic [5:0]   out_block,
-  output logic [9:0]   out_frame
+  output logic [9:0]   out_frame,
+  output logic         slot_break        // a sent entry with a slot tag that does not follow the one before
 );
 
   localparam int KEPT = 152;   // entry bits that leave the line
@@ -72,6 +73,7 @@ module fxi_delay_line (
   // BYPASS COPY AND READ REGISTERS
   // These data registers have no reset, because the send flags beside them decide whether they are used.
   logic [KEPT-1:0] bypass_first;
+  logic [9:0]      bypass_slot;
   logic [KEPT-1:0] bypass_second;
   logic [KEPT-1:0] read_kept;
   logic [KEPT-1:0] selected;
@@ -80,6 +82,7 @@ module fxi_delay_line (
 
   always_ff @(posedge clk) begin
     bypass_first <= {write_word[2][23:0], write_word[1], write_word[0]};
+    bypass_slot <= entry_slot;
     bypass_second <= bypass_first;
     read_kept <= {read_word[2][23:0], read_word[1], read_word[0]};
   end
@@ -101,5 +104,36 @@ module fxi_delay_line (
   assign out_overhead = selected[135:134] & {2{send_delayed[1]}};
   assign out_block = selected[141:136];
   assign out_frame = selected[151:142];
+
+  // SLOT CHECK
+  // The slot tags skip the read registers and are taken from the memory word and the bypass copy
+  // into a register of their own, so the check adds no load to the path towards the engine.
+  logic [1:0] check_valid;
+  logic [9:0] check_slot;
+  logic [4:0] expected_slot;
+  logic [4:0] lane1_expected;
+
+  function automatic logic [4:0] slot_after(input logic [4:0] slot);
+    return (slot < 5'd19) ? slot + 5'd1 : 5'd0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    check_slot <= bypass_delayed[0] ? bypass_slot : read_word[2][33:24];
+  end
+
+  assign lane1_expected = check_valid[0] ? slot_after(check_slot[4:0]) : expected_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 2'd0;
+      expected_slot <= 5'd0;
+      slot_break <= 1'b0;
+    end else begin
+      check_valid <= (bypass_delayed[0] ? bypass_first[133:132] : read_word[2][5:4]) & {2{send_delayed[0]}};
+      expected_slot <= check_valid[1] ? slot_after(check_slot[9:5]) : lane1_expected;
+      slot_break <= (check_valid[0] & (check_slot[4:0] != 5'd31) & (check_slot[4:0] != expected_slot))
+                  | (check_valid[1] & (check_slot[9:5] != 5'd31) & (check_slot[9:5] != lane1_expected));
+    end
+  end
 
 endmodule

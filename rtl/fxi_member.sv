@@ -79,6 +79,7 @@ module fxi_member #(
   logic [1:0]   line_overhead;
   logic [5:0]   line_block;
   logic [9:0]   line_frame;
+  logic         slot_break;
 
   fxi_delay_line u_delay_line (
     .clk            (clk),
@@ -95,7 +96,8 @@ module fxi_member #(
     .out_valid      (line_valid),
     .out_overhead   (line_overhead),
     .out_block      (line_block),
-    .out_frame      (line_frame)
+    .out_frame      (line_frame),
+    .slot_break     (slot_break)
   );
 
   // CORRUPTION ENGINE
@@ -175,6 +177,7 @@ module fxi_member #(
     .crc_error          (crc_error),
     .mismatch           (mismatch),
     .lock_loss          (lock_loss),
+    .slot_break         (slot_break),
     .framer_cal_write   (framer_cal_write),
     .framer_cal_address (framer_cal_address),
     .framer_cal_data    (framer_cal_data),

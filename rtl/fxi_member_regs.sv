@@ -30,6 +30,7 @@ module fxi_member_regs #(
   input  logic         crc_error,
   input  logic         mismatch,
   input  logic         lock_loss,
+  input  logic         slot_break,
   input  logic         framer_cal_write,
   input  logic [5:0]   framer_cal_address,
   input  logic [27:0]  framer_cal_data,
@@ -89,6 +90,7 @@ module fxi_member_regs #(
   logic is_rule;
   logic is_cal;
   logic is_sub;
+  logic is_slot;
   logic is_table;
   logic mapped;
   logic immediate;
@@ -97,9 +99,10 @@ module fxi_member_regs #(
   assign is_rule = (request_address[11:8] == 4'h1) & (|request_rule) & (|request_word);
   assign is_cal = request_address[11:6] == 6'h08;
   assign is_sub = request_address[11:6] == 6'h0C;
+  assign is_slot = request_address == 12'h010;
   assign is_table = is_sub | (is_cal & ~request_write);
-  assign mapped = is_basic | is_rule | is_cal | is_sub;
-  assign immediate = is_basic | is_rule | (is_cal & request_write);
+  assign mapped = is_basic | is_rule | is_cal | is_sub | is_slot;
+  assign immediate = is_basic | is_rule | is_slot | (is_cal & request_write);
 
   logic delay_write;
 
@@ -178,6 +181,25 @@ module fxi_member_regs #(
     end
   end
 
+  // Unlike the other counters, SLOT_BREAKS saturates, so that a reading of zero always means that no break was seen.
+  logic [15:0] slot_breaks;
+  logic        slot_breaks_clock;
+
+  fxi_clock_gate u_slot_breaks_gate (
+    .clk         (clk),
+    .enable      (slot_break | rst),
+    .test_enable (scan_en),
+    .gated_clk   (slot_breaks_clock)
+  );
+
+  always_ff @(posedge slot_breaks_clock) begin
+    if (rst) begin
+      slot_breaks <= '0;
+    end else begin
+      slot_breaks <= slot_breaks + {15'd0, ~&slot_breaks};
+    end
+  end
+
   // TABLE ACCESS
   // The framer's writes and the engine's reads go first, and a register access waits for a free cycle.
   logic pending;
@@ -217,6 +239,9 @@ module fxi_member_regs #(
     endcase
     if (is_rule) begin
       register_data = rule_read_data;
+    end
+    if (is_slot) begin
+      register_data = {16'd0, slot_breaks};
     end
   end
 
