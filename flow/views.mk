@@ -10,14 +10,20 @@ VIEWS_THREADS    ?= 2
 # database sets VIEWS_PARASITICS = placement.
 VIEWS_PARASITICS ?= $(VIEWS_DIR)/dinajpur_fxi.spef
 
-VIEWS_CORNER_ss  = slow
-VIEWS_CORNER_ff  = fast
+# Each corner's libraries are named here and expanded in the flow's own make,
+# where the kit lists are defined.
+VIEWS_CORNERS      = ss tt ff
+VIEWS_LIBRARIES_ss = $$(SLOW_LIB_FILES)
+VIEWS_LIBRARIES_tt = $$(TC_NLDM_LIB_FILES) $$(FXI_MACRO_LIBS) $$(FXI_VIEWS_DIR)/fxi_pll_tt.lib
+VIEWS_LIBRARIES_ff = $$(FAST_LIB_FILES)
+
+VIEWS_MODELS   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dinajpur_fxi_$(corner).lib)
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/, \
   dinajpur_fxi.gds dinajpur_fxi.lef dinajpur_fxi.v dinajpur_fxi.spef \
   dinajpur_fxi_func.sdc dinajpur_fxi_shift.sdc \
-  dinajpur_fxi_ss.lib dinajpur_fxi_ff.lib \
-  fxi_pll.lef fxi_pll_ss.lib fxi_pll_tt.lib fxi_pll_ff.lib)
+  fxi_pll.lef fxi_pll_ss.lib fxi_pll_tt.lib fxi_pll_ff.lib) \
+  $(VIEWS_MODELS)
 
 VIEWS_ORFS = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS_LOGS)
 
@@ -39,7 +45,7 @@ $(VIEWS_DIR)/dinajpur_fxi.spef: $(VIEWS_SPEF)
 	cp $< $@
 
 # CONSTRAINTS AND PLL
-$(VIEWS_DIR)/dinajpur_fxi_%.sdc: $(FLOW_ROOT)/constraints/%.sdc
+$(VIEWS_DIR)/dinajpur_fxi_func.sdc $(VIEWS_DIR)/dinajpur_fxi_shift.sdc: $(VIEWS_DIR)/dinajpur_fxi_%.sdc: $(FLOW_ROOT)/constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -56,21 +62,25 @@ $(VIEWS_DIR)/dinajpur_fxi.lef $(VIEWS_DIR)/dinajpur_fxi.v &: $(VIEWS_ODB) $(FLOW
 	mv $(VIEWS_DIR)/dinajpur_fxi.v.tmp $(VIEWS_DIR)/dinajpur_fxi.v
 
 # TIMING MODELS
-# The fast model waits for the abstract, so that no more than two sessions
-# run at once under make -j.
-$(VIEWS_DIR)/dinajpur_fxi_ff.lib: | $(VIEWS_DIR)/dinajpur_fxi.lef
+# Each openroad session reads one corner. The models run one after another
+# behind the abstract, so that no more than two sessions run at once under
+# make -j.
+$(VIEWS_DIR)/dinajpur_fxi_ss.lib: | $(VIEWS_DIR)/dinajpur_fxi.lef
+$(VIEWS_DIR)/dinajpur_fxi_tt.lib: | $(VIEWS_DIR)/dinajpur_fxi_ss.lib
+$(VIEWS_DIR)/dinajpur_fxi_ff.lib: | $(VIEWS_DIR)/dinajpur_fxi_tt.lib
 
-$(VIEWS_DIR)/dinajpur_fxi_%.lib: $(VIEWS_ODB) $(filter-out placement,$(VIEWS_PARASITICS)) \
-    $(FLOW_ROOT)/constraints/func.sdc $(FLOW_DIR)/views_timing.tcl
+$(VIEWS_MODELS): $(VIEWS_DIR)/dinajpur_fxi_%.lib: $(VIEWS_ODB) $(filter-out placement,$(VIEWS_PARASITICS)) \
+    $(FLOW_ROOT)/constraints/func.sdc $(FLOW_DIR)/views_timing.tcl $(FLOW_DIR)/views_common.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
 	$(VIEWS_ORFS) RUN_SCRIPT=$(FLOW_DIR)/views_timing.tcl RUN_LOG_NAME_STEM=views_timing_$* \
-	  VIEWS_CORNER=$(VIEWS_CORNER_$*) VIEWS_ODB=$(VIEWS_ODB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
-	  VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEWS_LIB=$@.tmp
+	  VIEWS_CORNER=$* VIEWS_LIBRARIES='$(VIEWS_LIBRARIES_$*)' VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEWS_LIB=$@.tmp
 	mv $@.tmp $@
 
 # CHECK
-# Every view must be there and not empty, and the LEFs, the netlist, the SPEF
-# and the models must name their cell. The manifest is written only then.
+# Every view must be there and not empty, the LEFs, the netlist, the SPEF and
+# the models must name their cell, and each model its corner. The manifest is
+# written only then.
 VIEWS_CHECK = \
 	rm -f $(VIEWS_DIR)/dinajpur_fxi.manifest; \
 	status=0; \
@@ -81,8 +91,10 @@ VIEWS_CHECK = \
 	check dinajpur_fxi.lef "^MACRO dinajpur_fxi$$"; \
 	check dinajpur_fxi.v "^module dinajpur_fxi"; \
 	check dinajpur_fxi.spef "^\*DESIGN \"dinajpur_fxi\""; \
-	check dinajpur_fxi_ss.lib "cell \(\"?dinajpur_fxi\"?\)"; \
-	check dinajpur_fxi_ff.lib "cell \(\"?dinajpur_fxi\"?\)"; \
+	for corner in $(VIEWS_CORNERS); do \
+	  check dinajpur_fxi_$$corner.lib "cell \(\"?dinajpur_fxi\"?\)"; \
+	  check dinajpur_fxi_$$corner.lib "library \(\"?dinajpur_fxi_$$corner\"?\)"; \
+	done; \
 	check fxi_pll.lef "^MACRO fxi_pll$$"; \
 	if [ $$status != 0 ]; then exit 1; fi; \
 	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS_FILES)) > dinajpur_fxi.manifest && \

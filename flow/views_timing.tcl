@@ -1,19 +1,15 @@
 source $::env(FXI_ROOT)/scripts/check_common.tcl
-require_settings { VIEWS_CORNER VIEWS_ODB VIEWS_PARASITICS VIEWS_LIB VIEWS_SDC PLATFORM_DIR PLATFORM_TCL }
+source $::env(FXI_FLOW_DIR)/views_common.tcl
+require_settings { VIEWS_CORNER VIEWS_LIBRARIES VIEWS_ODB VIEWS_PARASITICS VIEWS_LIB VIEWS_SDC PLATFORM_DIR PLATFORM_TCL }
+set corner $::env(VIEWS_CORNER)
 
 # LIBRARIES
-# One corner a session. With both loaded, the fast model takes the slow
-# clock-to-output and hides hold misses at the top.
-set corner $::env(VIEWS_CORNER)
 source $::env(PLATFORM_TCL)
-foreach library [corner_library_files $corner] {
-  read_liberty $library
-}
-
+read_corner_libraries $corner $::env(VIEWS_LIBRARIES)
 read_db $::env(VIEWS_ODB)
 
 # PARASITICS
-# The extraction rules are a single set, so both corners read the same SPEF.
+# The extraction rules are a single set, so every corner reads the same SPEF.
 # "placement" estimates the wires instead, for a trial on an unrouted database.
 if { $::env(VIEWS_PARASITICS) == "placement" } {
   read_parasitics ""
@@ -37,5 +33,5 @@ set_propagated_clock [all_clocks]
 delete_generated_clock [get_clocks {fwd_clk_pcs fwd_clk_ana}]
 
 # MODEL
-set suffix [dict get { slow ss fast ff } $corner]
-write_timing_model -library_name dinajpur_fxi_$suffix -cell_name dinajpur_fxi $::env(VIEWS_LIB)
+write_timing_model -library_name dinajpur_fxi_$corner -cell_name dinajpur_fxi $::env(VIEWS_LIB)
+puts "views: wrote $::env(VIEWS_LIB) at the $corner corner"
