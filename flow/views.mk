@@ -6,8 +6,10 @@ VIEWS_GDS        ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_SPEF       ?= $(FINAL_RESULTS)/6_final.spef
 VIEWS_THREADS    ?= 2
 
-# The timing models read the SPEF copied below. A trial on an unrouted
-# database sets VIEWS_PARASITICS = placement.
+VIEWS_WORK       ?= $(VIEWS_DIR)/check
+
+# The timing models and boundary constraints read the SPEF copied below. A
+# trial on an unrouted database sets VIEWS_PARASITICS = placement.
 VIEWS_PARASITICS ?= $(VIEWS_DIR)/dinajpur_fxi.spef
 
 # Each corner's libraries are named here and expanded in the flow's own make,
@@ -18,18 +20,19 @@ VIEWS_LIBRARIES_tt = $$(TC_NLDM_LIB_FILES) $$(FXI_MACRO_LIBS) $$(FXI_VIEWS_DIR)/
 VIEWS_LIBRARIES_ff = $$(FAST_LIB_FILES)
 
 VIEWS_MODELS   = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dinajpur_fxi_$(corner).lib)
+VIEWS_BOUNDARY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dinajpur_fxi_boundary_$(corner).sdc)
 
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/, \
   dinajpur_fxi.gds dinajpur_fxi.lef dinajpur_fxi.v dinajpur_fxi.spef \
   dinajpur_fxi_func.sdc dinajpur_fxi_shift.sdc \
   fxi_pll.lef fxi_pll_ss.lib fxi_pll_tt.lib fxi_pll_ff.lib) \
-  $(VIEWS_MODELS)
+  $(VIEWS_MODELS) $(VIEWS_BOUNDARY)
 
 VIEWS_ORFS = $(ORFS) run NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS_LOGS)
 
-.PHONY: views views-check
+.PHONY: views views-check views-boundary-check views-boundary-negative
 
-views: $(VIEWS_FILES)
+views: $(VIEWS_FILES) views-boundary-check views-boundary-negative
 	@$(VIEWS_CHECK)
 
 views-check:
@@ -61,13 +64,15 @@ $(VIEWS_DIR)/dinajpur_fxi.lef $(VIEWS_DIR)/dinajpur_fxi.v &: $(VIEWS_ODB) $(FLOW
 	mv $(VIEWS_DIR)/dinajpur_fxi.lef.tmp $(VIEWS_DIR)/dinajpur_fxi.lef
 	mv $(VIEWS_DIR)/dinajpur_fxi.v.tmp $(VIEWS_DIR)/dinajpur_fxi.v
 
-# TIMING MODELS
+# TIMING MODELS AND BOUNDARY CONSTRAINTS
 # Each openroad session reads one corner. The models run one after another
-# behind the abstract, so that no more than two sessions run at once under
-# make -j.
+# behind the abstract, and the boundary constraints in a second line, so
+# that no more than two sessions run at once under make -j.
 $(VIEWS_DIR)/dinajpur_fxi_ss.lib: | $(VIEWS_DIR)/dinajpur_fxi.lef
 $(VIEWS_DIR)/dinajpur_fxi_tt.lib: | $(VIEWS_DIR)/dinajpur_fxi_ss.lib
 $(VIEWS_DIR)/dinajpur_fxi_ff.lib: | $(VIEWS_DIR)/dinajpur_fxi_tt.lib
+$(VIEWS_DIR)/dinajpur_fxi_boundary_tt.sdc: | $(VIEWS_DIR)/dinajpur_fxi_boundary_ss.sdc
+$(VIEWS_DIR)/dinajpur_fxi_boundary_ff.sdc: | $(VIEWS_DIR)/dinajpur_fxi_boundary_tt.sdc
 
 $(VIEWS_MODELS): $(VIEWS_DIR)/dinajpur_fxi_%.lib: $(VIEWS_ODB) $(filter-out placement,$(VIEWS_PARASITICS)) \
     $(FLOW_ROOT)/constraints/func.sdc $(FLOW_DIR)/views_timing.tcl $(FLOW_DIR)/views_common.tcl
@@ -76,6 +81,45 @@ $(VIEWS_MODELS): $(VIEWS_DIR)/dinajpur_fxi_%.lib: $(VIEWS_ODB) $(filter-out plac
 	  VIEWS_CORNER=$* VIEWS_LIBRARIES='$(VIEWS_LIBRARIES_$*)' VIEWS_ODB=$(VIEWS_ODB) \
 	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEWS_LIB=$@.tmp
 	mv $@.tmp $@
+
+$(VIEWS_BOUNDARY): $(VIEWS_DIR)/dinajpur_fxi_boundary_%.sdc: $(VIEWS_ODB) $(filter-out placement,$(VIEWS_PARASITICS)) \
+    $(FLOW_ROOT)/constraints/func.sdc $(FLOW_DIR)/views_boundary.tcl $(FLOW_DIR)/views_common.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	$(VIEWS_ORFS) RUN_SCRIPT=$(FLOW_DIR)/views_boundary.tcl RUN_LOG_NAME_STEM=views_boundary_$* \
+	  VIEWS_CORNER=$* VIEWS_LIBRARIES='$(VIEWS_LIBRARIES_$*)' VIEWS_ODB=$(VIEWS_ODB) \
+	  VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_SDC=$(FLOW_ROOT)/constraints/func.sdc VIEWS_BOUNDARY=$@.tmp
+	mv $@.tmp $@
+
+# BOUNDARY CHECK
+# Each boundary SDC is read in a fresh OpenSTA session with the model of its
+# corner, and every receive, transmit and reset pin must have its window.
+VIEWS_STA = FXI_ROOT=$(FLOW_ROOT) VIEWS_WORK=$(VIEWS_WORK) timeout 600 sta -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+views-boundary-check: $(VIEWS_MODELS) $(VIEWS_BOUNDARY) $(FLOW_DIR)/views_boundary_check.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_LIB=$(VIEWS_DIR)/dinajpur_fxi_$$corner.lib VIEWS_BOUNDARY=$(VIEWS_DIR)/dinajpur_fxi_boundary_$$corner.sdc \
+	    $(VIEWS_STA) $(FLOW_DIR)/views_boundary_check.tcl > $(VIEWS_LOGS)/views_boundary_check_$$corner.log 2>&1; \
+	  status=$$?; grep -E "^(ok|note|FAIL|ERROR|views-boundary):" $(VIEWS_LOGS)/views_boundary_check_$$corner.log; \
+	  if [ $$status != 0 ]; then exit 1; fi; \
+	done
+
+# The check must reject a boundary SDC that lacks the lines of one receive
+# pin and names a transmit pin that the block does not have, and a boundary
+# SDC read with the model of another corner.
+views-boundary-negative: $(VIEWS_MODELS) $(VIEWS_BOUNDARY) $(FLOW_DIR)/views_boundary_check.tcl
+	@mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
+	$(FLOW_ROOT)/tests/cases/views/make_bad_boundary.sh $(VIEWS_DIR)/dinajpur_fxi_boundary_ss.sdc $(VIEWS_WORK)/bad_boundary_ss.sdc
+	! VIEWS_LIB=$(VIEWS_DIR)/dinajpur_fxi_ss.lib VIEWS_BOUNDARY=$(VIEWS_WORK)/bad_boundary_ss.sdc \
+	  $(VIEWS_STA) $(FLOW_DIR)/views_boundary_check.tcl > $(VIEWS_LOGS)/views_boundary_negative.log 2>&1
+	grep -q "^FAIL: u_fxi/rx_data\[5\] has no setup window" $(VIEWS_LOGS)/views_boundary_negative.log
+	grep -q "^FAIL: u_fxi/rx_data\[5\] has no hold window" $(VIEWS_LOGS)/views_boundary_negative.log
+	grep -q "^FAIL: reading bad_boundary_ss.sdc: .*tx_valid\[8\]" $(VIEWS_LOGS)/views_boundary_negative.log
+	grep -q "^FAIL: tx_valid\[7\] has no latest valid time" $(VIEWS_LOGS)/views_boundary_negative.log
+	! VIEWS_LIB=$(VIEWS_DIR)/dinajpur_fxi_ss.lib VIEWS_BOUNDARY=$(VIEWS_DIR)/dinajpur_fxi_boundary_tt.sdc \
+	  $(VIEWS_STA) $(FLOW_DIR)/views_boundary_check.tcl > $(VIEWS_LOGS)/views_boundary_negative_corner.log 2>&1
+	grep -q "^FAIL: the model is of the ss corner and the boundary SDC of the tt corner" $(VIEWS_LOGS)/views_boundary_negative_corner.log
+	@echo "views-boundary-negative: the check rejected the spoiled boundary SDC and the mixed corners"
 
 # CHECK
 # Every view must be there and not empty, the LEFs, the netlist, the SPEF and
@@ -94,6 +138,7 @@ VIEWS_CHECK = \
 	for corner in $(VIEWS_CORNERS); do \
 	  check dinajpur_fxi_$$corner.lib "cell \(\"?dinajpur_fxi\"?\)"; \
 	  check dinajpur_fxi_$$corner.lib "library \(\"?dinajpur_fxi_$$corner\"?\)"; \
+	  check dinajpur_fxi_boundary_$$corner.sdc "^set_max_delay .*core_rst_n"; \
 	done; \
 	check fxi_pll.lef "^MACRO fxi_pll$$"; \
 	if [ $$status != 0 ]; then exit 1; fi; \
