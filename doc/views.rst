@@ -162,9 +162,13 @@ Hand-off views
 ``make views`` writes the block's views into ``build/views/`` from the routed
 database and from the GDS and SPEF of the final stage (``6_final.odb``,
 ``6_final.gds`` and ``6_final.spef``), so it runs after ``make finish``. The
-rules are in ``flow/views.mk``, and the two openroad scripts are
-``flow/views_abstract.tcl`` and ``flow/views_timing.tcl``. Each openroad
-session runs on 2 threads, and no more than two run at once under ``make -j``.
+rules are in ``flow/views.mk``. The openroad scripts are
+``flow/views_abstract.tcl``, ``flow/views_timing.tcl`` and
+``flow/views_boundary.tcl``, and ``flow/views_boundary_check.tcl`` runs in
+OpenSTA. Each session runs on 2 threads. The models run one after another
+behind the abstract and the boundary constraints in a second line, so no more
+than two openroad sessions run at once under ``make -j``. A boundary session
+peaked at 1.2 GB.
 
 .. list-table:: Hand-off views in build/views
    :header-rows: 1
@@ -189,9 +193,15 @@ session runs on 2 threads, and no more than two run at once under ``make -j``.
      - parasitics of the routed nets
      - copy of the final stage's SPEF, extracted with the platform's RCX
        rules (one set, which serves every corner)
-   * - ``dinajpur_fxi_ss.lib``, ``dinajpur_fxi_ff.lib``
-     - timing models at SS and FF (estimates)
+   * - ``dinajpur_fxi_ss.lib``, ``dinajpur_fxi_tt.lib``,
+       ``dinajpur_fxi_ff.lib``
+     - timing models at SS, TT and FF (estimates)
      - ``write_timing_model``, one openroad session per corner
+   * - ``dinajpur_fxi_boundary_ss.sdc``, ``dinajpur_fxi_boundary_tt.sdc``,
+       ``dinajpur_fxi_boundary_ff.sdc``
+     - receive and transmit windows against the forwarded clocks, and the
+       bound on ``core_rst_n``, at SS, TT and FF (estimates)
+     - ``flow/views_boundary.tcl``, one openroad session per corner
    * - ``dinajpur_fxi_func.sdc``, ``dinajpur_fxi_shift.sdc``
      - constraints of the functional and shift modes
      - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
@@ -203,20 +213,25 @@ session runs on 2 threads, and no more than two run at once under ``make -j``.
      - SHA-256 of each view above
      - the check at the end of ``make views``
 
-The check (``make views-check``) fails when a view is missing or empty, or
-when the LEF, netlist, SPEF or a model does not name ``dinajpur_fxi`` or the
-PLL LEF does not name ``fxi_pll``. It writes the manifest only when every
-view passes.
+The check (``make views-check``) fails when a view is missing or empty, when
+the LEF, netlist, SPEF or a model does not name ``dinajpur_fxi``, when a
+model does not name its corner in its library name, when a boundary SDC has
+no reset bound, or when the PLL LEF does not name ``fxi_pll``. ``make views``
+runs it only after the boundary check and its bad inputs below, and it writes
+the manifest only when every view passes.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in an openroad session that reads only the libraries
-of its corner. These are the kit's SS or FF cells, the typical memory views
-and ``fxi_pll_ss.lib`` or ``fxi_pll_ff.lib``. With both corners in one
-session, the fast model takes the slow clock-to-output. In a trial with both
-loaded, the FF model gave ``reg_ack`` 215 ps of clock-to-output, against
-120 ps from a session of its own and 217 ps at SS.
+of its corner. These are the kit's SS, TT or FF cells, the typical memory
+views and ``fxi_pll_ss.lib``, ``fxi_pll_tt.lib`` or ``fxi_pll_ff.lib``.
+``flow/views.mk`` names each corner's list, and ``flow/views_common.tcl``
+stops the session on a kit library or a PLL view of another corner. With
+several corners in one session, the fast model takes the slow
+clock-to-output. In a trial with both SS and FF loaded, the FF model gave
+``reg_ack`` 215 ps of clock-to-output, against 120 ps from a session of its
+own and 217 ps at SS.
 
 The session reads the SPEF and stops if any driver with a load has no
 parasitics in it. It then reads the functional SDC as after the tree, with
@@ -247,28 +262,176 @@ The models time only what enters or leaves against a clock port:
 The core interface is not in the models. ``core_clk`` starts at the PLL
 output inside the block, and the writer relates a check or a delay only to a
 clock that enters at a port. ``rx_data``, ``rx_valid``, ``tx_data``,
-``tx_valid`` and ``core_rst_n`` therefore have a capacitance and no arcs. At
-the top they are timed against the budgets of the functional SDC, which count
-from the mean arrival of the core clock, or flat from the netlist and the
-SPEF.
+``tx_valid`` and ``core_rst_n`` therefore have a capacitance and no arcs.
+The boundary constraints below time them at the top.
+
+In the models of the routed design the rising clock-to-output of
+``reg_ack`` at a load of 1.44 fF is 214.4 ps at SS, 155.6 ps at TT and
+123.3 ps at FF, so each model carries the delays of its own corner.
+
+Boundary constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The neighbours run on the forwarded clocks, so the core interface is timed at
+the top against ``fwd_clk_pcs`` and ``fwd_clk_ana`` as they leave the block.
+We give the top these windows as constraints at the block pins, one file per
+corner, rather than as arcs in the models, which cannot relate a pin to a
+clock that starts inside the block. The top reads the file once for each
+instance, with ``::fxi_instance`` set to the instance path. The file
+contains:
+
+- a clock on each forwarded clock pin (``<instance>/fwd_clk_ana`` and
+  ``<instance>/fwd_clk_pcs``, 941 ps), with fwd_clk_pcs placed after
+  fwd_clk_ana by their mean distance in the block, so that the two keep
+  their phase;
+- an output delay on every ``rx_*`` pin, where ``-max`` is the setup
+  requirement before the next fwd_clk_pcs edge at the pin and ``-min`` the
+  hold requirement after this edge, negated. Data launched at a fwd_clk_pcs
+  edge is captured by the core clock edge that follows it;
+- an input delay on every ``tx_*`` pin, where ``-min`` and ``-max`` are the
+  earliest and the latest change after the fwd_clk_ana edge of the same cycle
+  at the pin;
+- a ``set_max_delay -ignore_clock_latency`` through ``core_rst_n``, which is
+  what the block leaves of its own 941 ps bound on the reset wire, with no
+  hold check. An output delay makes the pin an endpoint first, since OpenSTA
+  warns on an exception to a pin without a check.
+
+``flow/views_boundary.tcl`` computes the windows in one openroad session per
+corner from the routed database and the SPEF. It reads the functional SDC as
+signed off, with its driver, loads and derates, and then sets the clock
+uncertainty to zero. Every time counts from the CLK_CORE edge. At each pin
+the required time is the arrival plus the slack, the worse of rise and fall.
+With the period T, the rising edge of the forwarded clock at its pin taken
+early (E) or late (L), and the data arrival at a tx pin taken early (a) or
+late (A):
+
+- receive setup = T + L(fwd_clk_pcs) - setup required time;
+- receive hold = hold required time - E(fwd_clk_pcs);
+- transmit latest change = A - E(fwd_clk_ana);
+- transmit earliest change = a - L(fwd_clk_ana).
+
+Each figure is rounded to 0.1 ps in the direction that narrows the window.
+
+What the windows contain and leave out:
+
+- The block's own 5% early and late derates are in, on the forwarded clock
+  path, the core tree and the data path, each in its worse direction.
+  CLK_CORE and CLK_FWD share no path in the block, so no pessimism is removed.
+- The clock uncertainty is left out, because the top sets its own on the
+  forwarded clocks for the whole path and would count the jitter twice. It
+  must set at least the block's 28 ps for setup and 8 ps for hold, which
+  hold the PLL's 10 ps period jitter.
+- The OCV of the top's wires and of the neighbours is the top's.
+- The top's own wire is left out. The windows hold for the loads of the
+  functional SDC (a BUFx4 driving each rx pin, 4 fF on each tx pin and 10 fF
+  on each forwarded clock pin). A heavier load on a forwarded clock or a tx
+  pin moves its edge or its data change, and the file does not follow it.
+- The windows are for the reset divider of 10 (941 ps), and they rest on the
+  PLL view's quarter-period offset of CLK_FWD, so they count as estimates.
+
+``flow/views_boundary_check.tcl`` reads each boundary SDC in a fresh OpenSTA
+session with the model of its corner and nothing else. It writes a top with
+one instance ``u_fxi`` and a port on each signal pin, sets
+``::fxi_instance`` to ``u_fxi`` and reads the file. It then drives every
+receive port from fwd_clk_pcs and loads every transmit port on fwd_clk_ana,
+both with zero delay, as an ideal neighbour at the pins. Each slack is then
+the room left for the top's wires and the neighbour's own clock tree and
+registers. The check fails when:
+
+- the model and the SDC name different corners on their first lines;
+- reading the SDC gives a warning or an error, such as a pin that the block
+  does not have;
+- any receive pin lacks a finite setup or hold slack, any transmit port a
+  finite latest or earliest slack, or ``core_rst_n`` its bound.
+
+It prints the least room of each kind and reports the worst path. A negative
+room is printed as a note, since it is a demand on the top rather than a
+fault of the file. The check exits with 1 on a fault and with 2 when it
+cannot finish (a missing setting or file, no ``dinajpur_fxi`` cell, no
+forwarded clocks after the read, or a block without 536 receive and 536
+transmit pins).
+
+``tests/cases/views/make_bad_boundary.sh`` copies the SS file without the
+two lines of ``rx_data[5]`` and with ``tx_valid[7]`` renamed to
+``tx_valid[8]``. ``make views`` reads it, and the TT file with the SS model,
+and requires the check to fail on both. It printed:
+
+.. code-block:: text
+
+   FAIL: reading bad_boundary_ss.sdc: Warning 363: bad_boundary_ss.sdc line 1107, pin 'u_fxi/tx_valid[8]' not found.
+   FAIL: u_fxi/rx_data[5] has no setup window
+   FAIL: u_fxi/rx_data[5] has no hold window
+   FAIL: tx_valid[7] has no latest valid time
+   FAIL: tx_valid[7] has no earliest valid time
+   FAIL: the model is of the ss corner and the boundary SDC of the tt corner
+
+The windows on the routed design of commit 34365cf are below, over all
+members, in ps. The setup room and hold room are those of the ideal
+neighbour, that is T minus the largest setup requirement and minus the
+largest hold requirement for receive, and T minus the latest change and the
+earliest change for transmit.
+
+.. list-table:: Boundary windows, routed database of commit 34365cf
+   :header-rows: 1
+
+   * - corner
+     - receive setup
+     - receive hold
+     - transmit change
+     - core_rst_n bound
+     - receive room, setup / hold
+     - transmit room, setup / hold
+   * - SS
+     - 226.5 to 268.0
+     - -182.9 to -152.7
+     - 36.4 to 131.7
+     - 878.0
+     - 673.0 / 152.7
+     - 809.3 / 36.4
+   * - TT
+     - 216.3 to 238.9
+     - -178.6 to -157.2
+     - -31.7 to 34.6
+     - 897.5
+     - 702.1 / 157.2
+     - 906.4 / -31.7
+   * - FF
+     - 210.5 to 227.2
+     - -176.6 to -159.9
+     - -70.0 to -19.3
+     - 907.1
+     - 713.8 / 159.9
+     - 960.3 / -70.0
+
+At TT and FF the transmit data changes before the fwd_clk_ana edge at the
+pin, by up to 70.0 ps at FF (``tx_data[82]``). CLK_FWD keeps its
+quarter-period offset from CLK_CORE at every corner, while the core tree and
+the transmit registers get faster, so fwd_clk_ana moves from 32.4 ps after
+the core register mean at SS to 101.8 ps after it at FF. An analyzer that
+captures on the next rising edge of fwd_clk_ana needs its data wire to be
+longer than its clock path by at least that, plus its own hold time. The
+integration notes give the figures that the top needs for this.
 
 Estimates
 ~~~~~~~~~
 
-Both timing models count as estimates, because they come from sessions with
+The timing models count as estimates, because they come from sessions with
 the typical-only memory views and our own PLL views. The capacitance and the
 clock tree path of ``ref_clk`` in them come straight from the PLL view, whose
-figures are estimates as described above. The GDS contains no layout for the memories and the PLL,
-and the abstract LEF covers them only through its obstructions. The netlist
-and the SPEF rest on no abstract model.
+figures are estimates as described above. The boundary windows rest on the
+PLL view's offset between CLK_FWD and CLK_CORE and count as estimates too.
+The GDS contains no layout for the memories and the PLL, and the abstract LEF
+covers them only through its obstructions. The netlist and the SPEF rest on
+no abstract model.
 
 What was run
 ~~~~~~~~~~~~
 
-The routed database did not exist yet, so the scripts ran on the database
-after the clock tree, with parasitics estimated from placement
-(``VIEWS_PARASITICS=placement``, M5 RC on clock nets) in place of the SPEF.
-The figures above come from that trial and count as estimates too.
+The routed database did not exist yet when the scripts were first written,
+so they ran on the database after the clock tree, with parasitics estimated
+from placement (``VIEWS_PARASITICS=placement``, M5 RC on clock nets) in
+place of the SPEF. The trial figures for the driver and the mixed corners
+above come from that run and count as estimates too.
 
 .. list-table:: Trial on the database after the clock tree, 2 threads per session
    :header-rows: 1
@@ -295,7 +458,15 @@ The figures above come from that trial and count as estimates too.
   it as it should.
 
 ``make views`` then ran on the routed design of the first full pass (flow of
-commit 34365cf). Every view was built and the check wrote the manifest. The
-two model sessions read the extracted SPEF and found every driver with loads
-annotated, in about a minute each. The 80 MB GDS and the 91 MB SPEF are
-copies of the final stage's.
+commit 34365cf), with SS and FF models only. Every view was built and the
+check wrote the manifest. The two model sessions read the extracted SPEF and
+found every driver with loads annotated, in about a minute each. The 80 MB
+GDS and the 91 MB SPEF are copies of the final stage's.
+
+The three models and the boundary constraints were then built from an empty
+folder on copies of that routed database and its SPEF (``VIEWS_DIR`` and
+``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_SPEF`` set on the command line, one
+thread per session under ``make -j2``). All 16 views, the boundary check at
+every corner and both bad inputs passed in 2 min 59 s, and every session read
+the SPEF with every loaded driver annotated. A boundary session alone took
+48 s. The figures in the two tables above come from this run.
