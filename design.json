@@ -74,7 +74,9 @@
       "+test=core_reset",
       "+test=mgmt_reset",
       "+test=lock_dip",
-      "+test=registers"
+      "+test=registers",
+      "+test=core_reset_phase",
+      "+test=mgmt_reset_phase"
     ]
   },
   "spec": "doc/spec.rst",
