@@ -7,7 +7,7 @@ CHECK_WORK    ?= $(FLOW_ROOT)/build/checks
 CHECK_THREADS ?= 4
 CHECK_STEM     = $(basename $(notdir $(CHECK_ODB)))
 CAPTURE_SDC   ?= $(FLOW_ROOT)/constraints/capture.sdc
-SCAN_CHAINS   ?= $(FLOW_REPORTS)/3_scan_chains.tsv
+SCAN_CHAINS   ?= $(FLOW_REPORTS)/4_scan_chains.tsv
 
 CHECK_RUN = timeout 1800 $(ORFS) NUM_CORES=$(CHECK_THREADS) run
 

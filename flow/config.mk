@@ -77,6 +77,7 @@ export PLACE_DENSITY           = 0.60
 export GPL_TIMING_DRIVEN       = 1
 export GPL_ROUTABILITY_DRIVEN  = 1
 export POST_GLOBAL_PLACE_TCL   = $(FXI_FLOW_DIR)/scan_stitch.tcl
+export FXI_SCAN_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL   = $(FXI_FLOW_DIR)/post_place.tcl
 
 # CLOCK TREE

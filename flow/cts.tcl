@@ -109,15 +109,20 @@ puts [format "core clock mux at (%.3f, %.3f), die centre (%.3f, %.3f)" \
   [expr { double($centre_x) / $dbu }] [expr { double($centre_y) / $dbu }]]
 
 # TRUNK
-# CLK_CORE drives the mux alone, at double width and spacing. The rule covers
-# every clock layer, M6 and M7 for the run to the centre and M4 and M5 for
-# the drops to the pins, since the router picks the layers.
+# CLK_CORE drives the mux alone at double spacing on every clock layer, since
+# the router picks the layers for the drops to the pins. Only M6 and M7, which
+# carry the run to the centre, take double width: a wide wire on M5 left
+# Rect_Only markers on the trunk that the router could not clear.
 set trunk [clock_net_of u_pll/CLK_CORE]
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer_name $::env(FXI_TRUNK_LAYERS) {
   set layer [$tech findLayer $layer_name]
-  lappend trunk_widths $layer_name [expr { 2.0 * [$layer getWidth] / $dbu }]
+  set width_factor 1.0
+  if { $layer_name in $::env(FXI_TRUNK_WIDE_LAYERS) } {
+    set width_factor 2.0
+  }
+  lappend trunk_widths $layer_name [expr { $width_factor * [$layer getWidth] / $dbu }]
   lappend trunk_spacings $layer_name [expr { 2.0 * [$layer getSpacing] / $dbu }]
 }
 create_ndr -name FXI_TRUNK -width $trunk_widths -spacing $trunk_spacings

@@ -197,6 +197,19 @@ if { $latch_master == "NULL" } {
   utl::error FLW 940 "Lockup latch DLLx1_ASAP7_75t_$vt is not in the loaded libraries."
 }
 
+# Placement buffered the ports before the chains existed, so the scan ports
+# get their buffers here, of the kind that placement gives the other ports.
+set port_buffer_master [$db findMaster $::env(FXI_SCAN_PORT_BUFFER)]
+if { $port_buffer_master == "NULL" } {
+  utl::error FLW 947 "Scan port buffer $::env(FXI_SCAN_PORT_BUFFER) is not in the loaded libraries."
+}
+set buffer_y [expr { [[$block getCoreArea] yMax] - [$port_buffer_master getHeight] }]
+
+proc place_port_buffer { buffer x y } {
+  $buffer setLocation [expr { $x - [[$buffer getMaster] getWidth] / 2 }] $y
+  $buffer setPlacementStatus PLACED
+}
+
 # UNITS
 # A synchronizer's two stages stay next to each other in one chain, first stage first.
 foreach first $first_stages {
@@ -314,7 +327,11 @@ set list_rows {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_port [$block findBTerm scan_in\[$chain\]]
   set out_port [$block findBTerm scan_out\[$chain\]]
-  set previous_net [$in_port getNet]
+  set in_buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+  set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  [$in_buffer findITerm Y] connect $previous_net
+  place_port_buffer $in_buffer $pin_x($chain) $buffer_y
   set previous_inst ""
   set previous_domain ""
   set position 0
@@ -369,15 +386,20 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
   }
 
-  # The last flop takes over the port buffer, or the port itself where none is left.
+  # The last flop takes over the port buffer, or a new one where placement removed it.
   set tie_net [$out_tie($chain) getNet]
-  if { $out_buffer($chain) != "" } {
-    [$out_buffer($chain) findITerm A] disconnect
-    [$out_buffer($chain) findITerm A] connect $previous_net
-  } else {
+  if { $out_buffer($chain) == "" } {
+    set out_buffer($chain) [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_buffered_$chain"]
     $out_port disconnect
-    $out_port connect $previous_net
+    $out_port connect $out_net
+    [$out_buffer($chain) findITerm Y] connect $out_net
+    set out_box [$out_port getBBox]
+    place_port_buffer $out_buffer($chain) [expr { ([$out_box xMin] + [$out_box xMax]) / 2 }] $buffer_y
+  } else {
+    [$out_buffer($chain) findITerm A] disconnect
   }
+  [$out_buffer($chain) findITerm A] connect $previous_net
   if { [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
     odb::dbInst_destroy [$out_tie($chain) getInst]
     odb::dbNet_destroy $tie_net
