@@ -29,8 +29,10 @@ foreach name { VDDA VSSA } {
 }
 
 # BUMPS
-# VDD and VSS bumps form two interleaved square arrays of FXI_BUMP_PITCH, each
-# bump moved onto the nearest M9 strap of its net. VDDA and VSSA have one
+# VDD and VSS bumps share rows FXI_BUMP_PITCH apart, centred on the core so
+# that both nets reach its north and south edges alike, and alternate along
+# each row, each net at FXI_BUMP_PITCH. Each bump moves onto the nearest M9
+# strap of its net. VDDA and VSSA have one
 # bump each over opposite quarters of the PLL. Every bump is given as points on the M9 straps of
 # its net under its 16 um pad.
 set dbu [$block getDbUnitsPerMicron]
@@ -86,11 +88,14 @@ set core_llx [expr { [$core xMin] / double($dbu) }]
 set core_lly [expr { [$core yMin] / double($dbu) }]
 set core_urx [expr { [$core xMax] / double($dbu) }]
 set core_ury [expr { [$core yMax] / double($dbu) }]
+set rows [expr { int(($core_ury - $core_lly - $pad) / $pitch) + 1 }]
+set first_row [expr { ($core_lly + $core_ury - ($rows - 1) * $pitch) / 2.0 }]
 foreach name { VDD VSS } shift { 0.0 0.5 } {
   set straps [m9_straps [$block findNet $name] $dbu]
   set sources {}
   set bumps 0
-  for { set y [expr { $core_lly + $pitch * (0.25 + $shift) }] } { $y <= $core_ury - $pad / 2 } { set y [expr { $y + $pitch }] } {
+  for { set row 0 } { $row < $rows } { incr row } {
+    set y [expr { $first_row + $row * $pitch }]
     for { set x [expr { $core_llx + $pitch * (0.25 + $shift) }] } { $x <= $core_urx - $pad / 2 } { set x [expr { $x + $pitch }] } {
       if { $x > [lindex $keepout 0] && $y > [lindex $keepout 1] && $y < [lindex $keepout 3] } {
         continue
