@@ -7,7 +7,7 @@ Structure
 ---------
 
 - Mux. ``u_core_clk_mux/u_cell`` (AO22x2, SLVT) is placed on the free site nearest the die centre, fixed. The centre falls in the channel between two regfiles of member 2, so the mux sits 2.8 um east of it, at (64.26, 97.47) um on the present outline.
-- Trunk. The net from CLK_CORE to the mux carries a non-default rule of double width and spacing on M4 to M7. It is about 92 um long (Manhattan) and has no buffer, because the PLL output drives up to 120 fF and the trunk with the mux input loads it with about 16 fF.
+- Trunk. The net from CLK_CORE to the mux carries a non-default rule of double spacing on M4 to M7 and double width on M6 and M7 (``FXI_TRUNK_WIDE_LAYERS``), which carry the run to the centre. The drops to the pins on M4 and M5 keep the normal width, because a double-width wire on M5 left Rect_Only markers on the trunk that the router could not clear. The trunk is about 92 um long (Manhattan) and has no buffer, because the PLL output drives up to 120 fF and the trunk with the mux input loads it with about 16 fF.
 - Register tree. The ungated registers hang on an H-tree from the tree builder with SLVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx12), clusters of at most 20 registers within 30 um, and the wire estimated with the M5 clock RC.
 - Memories. The tree builder would clock the regfiles and tables from a macro tree of their own, well before the registers, so their clock pins are held off the net while it runs. Each memory then gets one BUFx12f beside its clock pins, hung on the same net as the nearest leaf buffer of the register tree, because a memory clock pin loads 25 fF.
 - Gate tree. The clock gates are the sinks of a second H-tree from the tree builder, in clusters of four within 30 um. Each gate is first moved to the centre of its registers, so that its branch starts there.
@@ -152,6 +152,8 @@ Setup and hold with propagated clocks, the functional SDC read again after the t
 
 Repair inserted 7,002 hold buffers (3.9% more cell area) and found no setup path to fix. Before repair, at FF, 623 memory inputs (down to -38.5 ps), 728 scan inputs and 578 register data inputs (down to -24.6 ps) missed hold. The memory inputs need about 50 ps of hold at every corner whatever the tree does. The tightest setup path is the enable of a clock gate in member 2. The whole CTS stage, repair included, took 4 minutes on 4 threads.
 
+The table comes from a database whose chains kept their placement order. The chains are regrouped by clock leaf before this repair (Test, Order by clock leaf), and in a trial on the RTL of commit 34365cf through global routing the repair then inserted 3,527 hold buffers instead of 6,192.
+
 Running the check
 -----------------
 
@@ -176,5 +178,5 @@ Open points
 -----------
 
 - On the routed design of the first full pass the check read the extracted SPEF: 246.5 ps of insertion and 36.5 ps of skew at SS, 162.8 ps and 24.4 ps at FF. Sign-off's clock checks (port registers near the mean arrival, clock-pin slew at typical, 36.4 ps worst) pass. Memory arrivals rest on typical-only views and stay estimates.
-- The router picks the trunk's layers, and the rule doubles the width on every clock layer. On M5 the wide trunk left three Rect_Only markers that 64 router passes did not clear. The rule is to double the width on M6 and M7 only, with double spacing on M4 and M5.
+- The trunk rule with double width on M6 and M7 only has been through global routing (a trial on the RTL of commit 34365cf, without overflow), not yet through detailed routing. The routed design of the first full pass still carries the older rule and its three Rect_Only markers on M5.
 - The scan capture hold across the management and core trees has its own repair stage and check (``flow/capture_hold.tcl``, ``scripts/check_capture_hold.tcl``); see the test notes.

@@ -54,12 +54,12 @@ First review
      - Rule registers behind a write-enabled clock gate see no edge during a core reset and survive it.
      - high
      - Every clock gate is enabled while its domain's reset is asserted.
-     - run ``core_reset`` (rules enabled, reset in traffic), gatesim from random starts
+     - run ``core_reset`` (rules enabled, reset in traffic), signoff ``gatesim`` (every run on both netlists from three random starts and from all ones)
    * - DR-09
      - Synchronizers that carry the core reset hold themselves in reset.
      - medium
      - ``fxi_reset_sync`` and the lock synchronizer that feeds the reset have no reset.
-     - run ``registers`` (power-up, every run also powers up), gatesim from random starts and from all ones
+     - run ``registers`` (power-up, every run also powers up), signoff ``gatesim`` from three random starts and from all ones
    * - DR-10
      - A one-cycle lock dip during a read resets the core side of the bridge for one cycle, so the access is repeated or returns cleared data.
      - medium
@@ -69,7 +69,7 @@ First review
      - A management reset just after a request clears the held address and data while the core still synchronizes the request.
      - medium
      - The held address, write flag and data have no reset, so an access in flight completes with its own values.
-     - run ``mgmt_reset`` (reset in each cycle of a write and a read)
+     - runs ``mgmt_reset`` and ``mgmt_reset_phase`` (minimum reset in each cycle of a write and a read, from every quarter of the core clock)
    * - DR-12
      - The port clocks generated from ``u_pll/CLK_FWD`` have no master clock.
      - medium
@@ -79,7 +79,7 @@ First review
      - An M5 strap over a regfile that joins the grid only beyond the macro drops 17 to 140 mV.
      - high
      - A macro grid of M5 and M6 straps over every memory, tied to M7.
-     - signoff ``ir``. Not judged yet: the workload that gives its power does not run on the netlist in the simulator (open, see the first full pass). The grid's macro straps are built, and sign-off's ``grid`` check passes on them.
+     - signoff ``ir`` with the activity of the gate-level workload, fed at the bumps. On the routed design of commit 34365cf with the bumps of commit 41aa222, the worst VDD point is 12.6 mV (1.80%) at ``u_member1/u_cal_table/u_macro`` and the worst VSS point 10.6 mV (1.51%) at ``u_member3/u_sub_table/u_macro``, both within the 2% limit. The figures are estimates on the abstract memory models, with the specification's macro power added to each macro's Liberty power. Sign-off's ``grid`` check passes on the macro straps.
    * - DR-14
      - An LVT tree reaches about 375 ps of insertion, and naming SLVT first puts every flop in SLVT.
      - high
@@ -88,8 +88,8 @@ First review
    * - DR-15
      - One source point per bump overstates the drop at the bumps by a factor of about two.
      - medium
-     - Each bump is several source points on the M9 straps under its pad.
-     - signoff ``ir`` with the bump sources of ``signoff/dinajpur_fxi.power.toml``, which ``make check-power-sources`` holds to the floorplan. Not judged yet, as for DR-13.
+     - Each bump is several source points on the M9 straps under its pad. VDD and VSS bumps alternate along shared rows centred on the core, so both nets reach the north and south edges.
+     - signoff ``ir`` with the bump sources of ``signoff/dinajpur_fxi.power.toml``, which ``make check-power-sources`` holds to the floorplan. In the run of DR-13: VDD 1.80%, VSS 1.51%, VDDA 0.105%, VSSA 0.120%. With the VSS rows half a pitch above the VDD rows, the top VSS row stood 37 um below the north edge and VSS reached 2.32%.
    * - DR-16
      - An outline taken before the scan swap ends near 60% at placement and the bands near 74% after repair.
      - medium
@@ -117,7 +117,7 @@ Second review
      - A core reset during the return of a read clears the core's read data while the management side samples it, so zero is returned without ``reg_err``.
      - high
      - The core side's read data register has no reset and is loaded once for each accepted request.
-     - runs ``core_reset`` and ``lock_dip`` (read across a reset)
+     - runs ``core_reset``, ``core_reset_phase`` and ``lock_dip`` (read across a reset)
    * - DR-19
      - Two DELAY writes during one fill either lose entries or send unwritten ones.
      - medium
@@ -131,5 +131,25 @@ Second review
    * - DR-21
      - In scan capture both domains run on ``test_clk`` through separate trees, so a direct flop-to-flop crossing can fail hold, while func and shift both sign off clean.
      - medium
-     - A project hold check at both corners with ``test_mode`` = 1 and ``scan_en`` = 0 on the paths between the domains, and a hold repair stage against the capture constraints after the tree (``flow/capture_hold.tcl``).
+     - A project hold check at both corners with ``test_mode`` = 1 and ``scan_en`` = 0 on the paths between the domains, and a hold repair stage against the capture constraints after the tree for the paths from the management registers (``flow/capture_hold.tcl``).
      - ``make check-capture``. Before the repair stage the CTS database failed on all 51 paths from the management tree to the core tree, by up to 97.0 ps at SS. After it the worst hold slack is +21.9 ps (FF) with estimated parasitics, and +27.7 ps (FF) and +91.2 ps (SS) on the routed design with its extracted SPEF.
+
+After RTL freeze
+----------------
+
+One fault was found in the RTL of the freeze candidate. Its fix adds logic behind the delay line, so it is kept here with the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - The delay line stores both slot tags of every entry, but nothing reads them, so the framer's slot counters and 10 bits of every memory word serve no function, and nothing shows that slots keep their order through the line.
+     - medium
+     - A slot check behind the delay line, in a register stage of its own off the data path, counts the sent entries that break the slot order in SLOT_BREAKS (Dinajpur-FXI specification, Data path, Slot check).
+     - runs ``workload`` (no break in steady traffic) and ``delay`` (breaks after the DELAY decreases, at most one for each), ``registers`` (reset value, read only)

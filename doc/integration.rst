@@ -164,20 +164,23 @@ VDDA and VSSA are the PLL's only supply pins. They are kept apart from VDD
 and VSS through LVS, so the top must feed them from their own bumps and never
 join them to VDD or VSS on the die.
 
-The bump plan comes from the floorplan stage of the flow of commit 34365cf
+The bump plan comes from the floorplan stage of the flow of commit 41aa222
 (``2_power_sources.toml``), which signoff's power sources repeat. Each bump
 is a 16 um pad over the M9 straps of its net, fed as points on those straps.
 
-- VDD has 14 bumps, at x = 11.08, 51.08 and 91.08 and y = 11.08, 51.08,
-  91.08, 131.08 and 171.08, without (91.08, 11.08).
-- VSS has 11 bumps, at x = 31.08, 71.08 and 111.08 and y = 31.08, 71.08,
-  111.08 and 151.08, without (111.08, 31.08).
+- VDD and VSS share five bump rows, 40 um apart and centred on the core, at
+  y = 17.605, 57.605, 97.605, 137.605 and 177.605.
+- Along each row the two nets alternate every 20 um, VDD at x = 11.08, 51.08
+  and 91.08 and VSS at x = 31.08, 71.08 and 111.08.
+- The bottom row has no bump at x = 91.08 or 111.08, where they would fall
+  on the PLL and its ring, so VDD and VSS have 14 bumps each.
 - VDDA has one bump at (96.592, 13.644) and VSSA one at (108.592, 28.644),
   over opposite quarters of the PLL.
 
-The two missing core bumps would fall on the PLL and its ring. The pitch of
-40 um for each of VDD and VSS is a starting value, to be set from the
-measured power, so the top must take the bump plan from each release.
+Sharing the rows brings both nets within 17 um of the north and south edges
+of the core. The pitch of 40 um for each of VDD and VSS is a starting value,
+to be set from the measured power, so the top must take the bump plan from
+each release.
 
 Share of the drop
 ~~~~~~~~~~~~~~~~~
@@ -187,15 +190,46 @@ VSSA (14 mV at 0.7 V), shared between the levels because their drops add. We
 design the block to take 1.5% from its bumps to its cells, which would leave
 0.5% (3.5 mV) to the chip grid, the bumps and the package.
 
-The block's share is not yet measured. Sign-off's drop check has not judged
-the block, because the workload it needs does not run on the final netlist
-in the installed simulator, so there is no bump-fed figure for VDD, VSS,
-VDDA or VSSA. The vectorless analysis in the final report of the flow of
-commit 34365cf gave
-6.72 mV on VDD and 6.44 mV on VSS (1.07% and 1.02% of 0.63 V, with 78.5 mW),
-but it feeds the grid at every M9 strap and not at the bumps, so it is not
-the block's share and must not be used as one. VDDA and VSSA have not been
-analysed. The share is to be filled in from the release run.
+Sign-off's ``ir`` check feeds the grid at the bump points above, with the
+activity of the gate-level workload. The figures below come from the routed
+design of commit 34365cf with the bumps of commit 41aa222. The bumps change
+only where the M9 straps are fed, so the routed grid of 34365cf serves for
+them. The release run will replace the figures.
+
+.. list-table:: Static drop from the bumps to the cells
+   :header-rows: 1
+
+   * - net
+     - drop (% of 0.7 V)
+     - drop (mV)
+     - worst point (um)
+   * - ``VDD``
+     - 1.80
+     - 12.6
+     - ``u_member1/u_cal_table/u_macro`` (27.7, 137.0)
+   * - ``VSS``
+     - 1.51
+     - 10.6
+     - ``u_member3/u_sub_table/u_macro`` (91.7, 61.1)
+   * - ``VDDA``
+     - 0.105
+     - 0.736
+     - ``u_pll``
+   * - ``VSSA``
+     - 0.120
+     - 0.839
+     - ``u_pll``
+
+The workload draws 145.3 mW at TT, 115.7 mW of it in the macros. Sign-off
+adds the specification's figures for IR (1.5 mW per regfile and 0.3 mW per
+table) to each macro's own Liberty power, so the macro share is counted on
+top and the drop is a conservative figure. The figures rest on the abstract
+memory models and are estimates.
+
+VDD and VSS take more than the 1.5% that we designed for. At the worst
+points the chip grid, the bumps and the package have 0.20% (1.4 mV) left on
+VDD and 0.49% (3.4 mV) on VSS. VDDA and VSSA leave nearly all of their 2%
+to the top.
 
 PLL ring
 --------
@@ -494,7 +528,8 @@ What the top must not assume
   keep 941 ps after a change of ``PLL_DIV``.
 - That VDDA and VSSA may be joined to VDD and VSS, or that a VDD or VSS bump
   may sit over the PLL ring.
-- That the block's share of the drop is known. It is not yet measured.
+- That the block leaves 0.5% of the drop to the top. At its worst points it
+  leaves 0.20% (1.4 mV) on VDD and 0.49% (3.4 mV) on VSS.
 - That the ring is proven free of foreign wires on the routed database. Only
   cells and straps are checked there so far.
 - That ``scan_in`` meets hold in shift. The 16 ``scan_in`` paths miss hold by

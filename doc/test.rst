@@ -8,6 +8,8 @@ Scan chains
 
 The flow swaps the flops after the floorplan and stitches them after global placement (``flow/scan_stitch.tcl`` in ``POST_GLOBAL_PLACE_TCL``). The hook of the placement without pins would see an unplaced design, since the pins are placed with the floorplan and the flow then skips that step. Repair, detailed placement, the clock tree and hold repair all run on the stitched netlist, so shift paths get the same hold repair as functional ones.
 
+Placement buffers the ports before the chains exist, and it leaves most ``scan_out`` pins without a buffer. The stitch therefore adds a port buffer (``FXI_SCAN_PORT_BUFFER``, ``BUFx2_ASAP7_75t_L``) in the top row below every ``scan_in`` pin and every ``scan_out`` pin left without one, and the last flop of each chain drives its ``scan_out`` buffer. The functional SDC holds ``scan_in`` by case analysis, which would leave the first hop of each chain without hold repair. ``constraints/flow.sdc`` therefore times ``scan_in`` against ``core_clk`` in the flow, with a minimum input delay of 0 at the mean register arrival as in shift mode. The maximum is 0 as well, because the 10 ns shift setup needs no repair and is judged at sign-off.
+
 Chain ``k`` fills a vertical strip of the core near its pin pair, which sits at the centre of the ``k``-th sixteenth of the width. The core flops are dealt west to east into the strips, each strip taking its chain's share. A chain goes south down the west half of its strip and north up the east half, so it starts and ends close to its pins. Each half is taken in bands of eight rows, alternately west to east and east to west. The chains are balanced to one flop: with N flops, N mod 16 chains hold one flop more than the others.
 
 ASAP7's ``SDFHx1`` has only a QN output, so every flop inverts. A chain of L flops returns at ``scan_out`` the bit that entered L - 1 cycles before, inverted when L is odd.
@@ -24,10 +26,44 @@ Each synchronizer's first stage is followed in its chain by its own second stage
 
 The reset synchronizers (``u_core_reset_sync``, ``u_mgmt_reset_sync``) and the lock synchronizers are in the chains. Every flop has a synchronous reset, so a shifted value on a reset line reaches only D inputs and clock gate enables, which shift mode overrides. Keeping them in the chains lets capture set the reset and observe the reset stretch counter.
 
-Chains of the first stitched placement
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Order by clock leaf
+~~~~~~~~~~~~~~~~~~~
 
-From a placement of the current netlist (13,742 flops, 152 of them on the management clock). The wire column is the Manhattan sum of the hops, pins included.
+The stitch orders the chains by location before the clock tree exists, so about half of the hops join flops under different leaf buffers, and the skew between leaves then costs hold buffers on SI. After the tree and before the post-tree hold repair, ``flow/scan_reorder.tcl`` (sourced by ``flow/post_cts.tcl``) regroups each chain segment by the leaf buffer that clocks its flops. A chain has one segment, or two when it passes the lockup latch (core, then management). Within a segment the leaves follow in the order in which the chain first reaches them, and the flops of one leaf keep their placed order. A synchronizer's two stages move as one unit, and a single flop opens each segment, so no first stage takes SI from a port or the latch. Each chain keeps its flops and its pins. The latch is moved beside the last core flop and takes that flop's clock. Hop buffers that placement inserted and that lose their load are removed. The script writes the new order to ``4_scan_chains.tsv``.
+
+The port buffers, the ``scan_in`` timing, the regrouping and the limited capture stage (Capture hold across the clock trees) were tried together on the RTL of commit 34365cf through global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - scan hops across clock leaves
+     - 6,361
+     - 1,622
+   * - hold buffers, repair after the tree
+     - 6,192
+     - 3,527
+   * - hold buffers, capture stage
+     - 1,344
+     - 183
+   * - hold buffers, global routing
+     - 319
+     - 213
+   * - global routing overflow
+     - 0
+     - 0
+   * - wirelength after global routing (mm)
+     - 458.7
+     - 474.8
+
+The worst ``scan_in`` to SI hold in shift came to +23.6 ps at SS in the trial, where sign-off had found -82.7 ps on the routed design of the first full pass. These are placement and global routing estimates. No routed database has the new order yet.
+
+Chains of the flow of commit 34365cf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``3_scan_chains.rpt`` of that flow (11,422 flops, 152 of them on the management clock), before the regrouping, which changes the order but not the length of a chain. The wire column is the Manhattan sum of the hops at the stitch, pins included.
 
 .. list-table::
    :header-rows: 1
@@ -37,23 +73,23 @@ From a placement of the current netlist (13,742 flops, 152 of them on the manage
      - management flops
      - lockup latch
      - wire (um)
-   * - 0 to 7, 9 to 13
-     - 859
+   * - 0 to 8, 10 to 13
+     - 714
      - 0
      - none
-     - 1,220 to 1,443
-   * - 8
-     - 859
+     - 1,020 to 1,250
+   * - 9
+     - 714
      - 152
-     - ``scan_lockup_8``
-     - 1,626
+     - ``scan_lockup_9``
+     - 1,256
    * - 14, 15
-     - 858
+     - 713
      - 0
      - none
-     - 1,230 to 1,438
+     - 987 to 1,214
 
-The flow writes ``3_scan_chains.rpt`` (length, first and last flop, latch for each chain) and ``3_scan_chains.tsv`` (every element in shift order) to its reports folder.
+The flow writes ``3_scan_chains.rpt`` (length, first and last flop, latch for each chain) and ``3_scan_chains.tsv`` (every element in shift order) at the stitch, and ``4_scan_chains.tsv`` in the same format after the regrouping, to its reports folder.
 
 Shift simulation
 ----------------
@@ -63,6 +99,8 @@ Shift simulation
 .. code-block:: text
 
    scripts/scan_shift_sim.py [--odb DB | --netlist FILE] [--chains TSV] [--work DIR]
+
+``--chains`` defaults to ``3_scan_chains.tsv``, the order at the stitch. A database from the clock tree stage on must be given ``4_scan_chains.tsv``.
 
 The kit has RVT models only, so the script makes renamed copies for the LVT and SLVT cells in its work folder (``build/scan/shift`` by default). In those copies the flop and latch outputs get a delay of 10 ps. Without it the zero-delay clock tree lets a flop behind more buffer levels take its neighbour's new value at the same edge.
 
@@ -94,7 +132,9 @@ It exits with 1 when a check fails and with 2 when it cannot finish (a missing s
 
 The first CTS database, before any repair for capture and with parasitics estimated from placement, failed on all 51 paths from the management tree to the core tree, by up to 97.0 ps at SS and 72.7 ps at FF. Every one ran inside ``u_reg_bridge``, from a management flop (the request, the held address and write data) to the core side (the first stage of ``u_request_sync`` and the command registers). The launch clock reached the management flop at 191.7 ps and the capture clock the core flop at 354.0 ps, while the data took one flop and one inverter. Delaying the whole management tree instead would break the other direction, since the hold window it leaves at FF is a few picoseconds wide.
 
-The flow therefore repairs hold against ``constraints/capture.sdc`` in a stage of its own after the tree (``flow/capture_hold.tcl``, margin ``FXI_CAPTURE_HOLD_MARGIN`` of 20 ps), before global routing. Function gives these paths a 941 ps bound with no hold check, so the added delay costs nothing there. The stage's margin is above the functional one (10 ps), so it also lifted about 1,500 core endpoints (mostly memory write data) from 10 to 20 ps of hold slack, with 1,193 buffers in all. Figures on the CTS database after that stage, parasitics estimated from placement:
+The flow therefore repairs hold against ``constraints/capture.sdc`` in a stage of its own after the tree (``flow/capture_hold.tcl``, margin ``FXI_CAPTURE_HOLD_MARGIN`` of 20 ps), before global routing. Function gives these paths a 941 ps bound with no hold check, so the added delay costs nothing there. The stage loads the flow's dont-use list and repairs only the paths that start at a register below ``u_mgmt_clk_mux``. Hold from the core clock pins and from the inputs is set false in its session, because those paths were repaired at the flow's 10 ps margin after the tree, and below the muxes capture clocks them exactly as function does. Repairing them again at 20 ps only added buffers (about 1,500 core endpoints lifted from 10 to 20 ps in the first version of the stage). The core to management direction needs no repair, because the management tree is the earlier one. In the trial above the stage inserted 183 buffers at 51 endpoints.
+
+The figures below come from the first version of the stage, which repaired every capture path, on its CTS database with parasitics estimated from placement. The limited stage has not yet been through the check.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +179,7 @@ Final checks
 - ``scripts/check_floorplan.tcl`` on ``6_final.odb``;
 - ``scripts/check_clock.tcl`` at SS and FF with ``6_final.spef``;
 - ``scripts/check_capture_hold.tcl`` at SS and FF with ``6_final.spef``;
-- ``scripts/scan_shift_sim.py`` on the netlist that it writes from ``6_final.odb``;
+- ``scripts/scan_shift_sim.py`` on the netlist that it writes from ``6_final.odb``, with the chain order of ``4_scan_chains.tsv`` (``SCAN_CHAINS``);
 - ``scripts/xcheck_sim.sh``.
 
 The openroad checks log to the flow's log folder under the database name (for example ``6_final_check_capture_slow.log``), and the two simulations to ``build/checks``. ``CHECK_ODB`` and ``CHECK_SPEF`` select another database, and an empty ``CHECK_SPEF`` estimates parasitics from placement. The openroad sessions take ``CHECK_THREADS`` threads (4).
@@ -155,7 +195,7 @@ Results
      - result
      - time
    * - stitching
-     - global placement of the current netlist
+     - global placement of an earlier netlist (13,742 flops)
      - 16 chains of 858 and 859 flops, 1 lockup latch
      - under 1 s
    * - shift simulation
