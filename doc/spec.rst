@@ -255,7 +255,7 @@ The first synthesis of the full design, at the planned 8 rules per member, gave 
 RTL freeze candidate
 ~~~~~~~~~~~~~~~~~~~~
 
-The RTL of commit 34580ed is the freeze candidate, and no RTL file has changed since. On its scan-swapped netlist the placed design covers 55.7% of the core, about 12,980 um2 of standard cells, taps and macros (flow run of commit 34365cf). The outline that 56% and the 1.6 aspect give is frozen with it:
+The RTL of commit 34580ed is the freeze candidate. One change followed it, for a review finding: commit cfa22c5 adds the slot check behind the delay line and its SLOT_BREAKS register (DR-22 in the design review), 176 flops and 4 clock gates in all. On the freeze candidate's scan-swapped netlist the placed design covers 55.7% of the core, about 12,980 um2 of standard cells, taps and macros (flow run of commit 34365cf). The outline that 56% and the 1.6 aspect give is frozen with it:
 
 .. list-table:: Frozen outline
    :header-rows: 1
