@@ -53,3 +53,19 @@ signoff:
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/dinajpur_fxi || status=1; \
 	$(MAKE) check-final || status=1; \
 	exit $$status
+
+# HAND-OFF EXCERPTS
+# Timing, power and IR drop of a sign-off run, as committed under runs/.
+SIGNOFF_RUN ?= build/signoff/dinajpur_fxi
+EXCERPTS_DIR ?= runs/excerpts
+
+.PHONY: excerpts check-excerpts-negative
+
+excerpts:
+	python3 scripts/signoff_excerpts.py $(SIGNOFF_RUN) $(EXCERPTS_DIR)
+
+check-excerpts-negative:
+	rm -rf build/excerpts-negative
+	message=$$(python3 scripts/signoff_excerpts.py tests/cases/excerpts/truncated_setup build/excerpts-negative 2>&1); \
+	status=$$?; echo "$$message"; \
+	test $$status -ne 0 && grep -q "truncated report" <<< "$$message" && test ! -e build/excerpts-negative
