@@ -1,12 +1,12 @@
-# ECO on the routed database: timing is read from extracted parasitics at
-# both corners, what is left is repaired, and only the nets whose pins
-# changed or moved are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTION
+# This session only extracts and judges. Extraction drops the router's patch
+# shapes from the session's database, so the swaps and the repair are made by
+# flow/eco_apply.tcl on the routed database as read, with this SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -15,21 +15,16 @@ foreach corner { slow fast } {
   read_spef -corner $corner $spef
 }
 
-proc slack_summary { label } {
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $label $setup $hold]
-  return [list $setup $hold]
-}
-lassign [slack_summary "routed"] setup hold
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
 # SLEW
 # A driver whose net breaks the slew limit is swapped to its SLVT twin,
-# which has the same footprint and pins, so no wire changes. The swaps are
-# applied by flow/eco_apply.tcl on the routed database as read, since this
-# session's extraction has dropped the router's patch shapes.
+# which has the same footprint and pins, so no wire changes.
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set swaps {}
+set unswapped 0
 foreach line [split $slew_report "\n"] {
   if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name] } {
     continue
@@ -41,6 +36,7 @@ foreach line [split $slew_report "\n"] {
   set driver [[[$inst findITerm [file tail $pin_name]] getNet] getFirstOutput]
   if { $driver == "NULL" } {
     puts "note: $pin_name is driven by a port, no swap"
+    incr unswapped
     continue
   }
   set driver_inst [$driver getInst]
@@ -48,6 +44,7 @@ foreach line [split $slew_report "\n"] {
   regsub {_75t_(R|L)$} $master {_75t_SL} twin
   if { $twin == $master || [[ord::get_db] findMaster $twin] == "NULL" } {
     puts "note: [$driver_inst getName] ($master) has no faster twin, no swap"
+    incr unswapped
     continue
   }
   dict set swaps [$driver_inst getName] $twin
@@ -61,71 +58,33 @@ dict for {name twin} $swaps {
 close $swap_file
 puts "[dict size $swaps] drivers to swap for slew"
 
-# Extraction drops the router's patch shapes from the session's database, so
-# the database is written by flow/eco_apply.tcl unless timing needs repair.
-if { $setup >= $::env(FXI_ECO_SETUP_MARGIN) && $hold >= $::env(FXI_ECO_HOLD_MARGIN) } {
+# DECISION
+# The slack already counts the SDC's uncertainty, so the margins are normally
+# zero and the stage then only swaps.
+set reasons {}
+if { $setup < $::env(FXI_ECO_SETUP_MARGIN) } {
+  lappend reasons [format "setup slack %.1f ps is below the margin of %s ps" $setup $::env(FXI_ECO_SETUP_MARGIN)]
+}
+if { $hold < $::env(FXI_ECO_HOLD_MARGIN) } {
+  lappend reasons [format "hold slack %.1f ps is below the margin of %s ps" $hold $::env(FXI_ECO_HOLD_MARGIN)]
+}
+if { $unswapped > 0 } {
+  lappend reasons "$unswapped slew violations have no swap"
+}
+set cap_violations [sta::max_capacitance_violation_count]
+if { $cap_violations > 0 } {
+  lappend reasons "$cap_violations capacitance violations"
+}
+
+set repair_file $::env(RESULTS_DIR)/5_4_eco_repair.txt
+file delete $repair_file
+if { [llength $reasons] == 0 } {
   puts "no timing repair needed"
   exit
 }
-file delete $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
-
-# REPAIR
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+set stream [open $repair_file w]
+foreach reason $reasons {
+  puts "repair: $reason"
+  puts $stream $reason
 }
-remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(FXI_ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(FXI_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-
-# Wires of every net on a new, resized or moved cell are removed, so that
-# the incremental routing connects them again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "[dict size $touched] nets routed again"
-global_route -end_incremental
-
-# ROUTING AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if { ![design_is_routed] } {
-  error "the ECO left unrouted nets"
-}
-
-# RESULT
-# The database is written ahead of the extraction, which drops the router's
-# patch shapes.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-write_spef $spef
-foreach corner { slow fast } {
-  read_spef -corner $corner $spef
-}
-slack_summary "after the ECO, extracted"
+close $stream

@@ -1,17 +1,9 @@
-# The routed database is written again with the ECO's cell swaps, in a
-# session without extraction, so that the router's patch shapes stay.
 source $::env(SCRIPTS_DIR)/load.tcl
-set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
-if { ![file exists $swap_file] } {
-  if { ![file exists $::env(RESULTS_DIR)/5_4_eco.odb] } {
-    error "the ECO left neither swaps nor a repaired database"
-  }
-  puts "the ECO repaired and wrote the database itself"
-  exit
-}
 load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# SWAPS
 proc swap_master { name master_name } {
   global block
   set inst [$block findInst $name]
@@ -24,6 +16,11 @@ proc swap_master { name master_name } {
   }
   puts "swapped $name to $master_name"
 }
-source $swap_file
+source $::env(RESULTS_DIR)/5_4_eco_swaps.tcl
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+# This session never extracts, so that the router's patch shapes stay.
+if { ![file exists $::env(RESULTS_DIR)/5_4_eco_repair.txt] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+source $::env(FXI_FLOW_DIR)/eco_repair.tcl

@@ -1,0 +1,61 @@
+proc eco_wired_nets { block } {
+  set names {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc eco_read_markers { report } {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set markers {}
+  foreach record [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    lappend markers [string trim [regsub -all {\s+} $record " "]]
+  }
+  return $markers
+}
+
+# The router stops with DRT-0206 on an open net, so what is left to check is
+# its marker report and that every net that had wires still has them. A
+# marker that the routing stage left at the same place on the same net is
+# reported and not counted, since the ECO's router meets it again.
+proc eco_routing_failures { block drc_report routed_report wired_before new_nets gone } {
+  set failures {}
+  foreach report [list $drc_report $routed_report] {
+    if { ![file exists $report] } {
+      lappend failures "no router marker report $report"
+    }
+  }
+  if { [llength $failures] == 0 } {
+    set routed_markers [eco_read_markers $routed_report]
+    set inherited 0
+    set new_markers 0
+    foreach marker [eco_read_markers $drc_report] {
+      if { [lsearch -exact $routed_markers $marker] >= 0 } {
+        incr inherited
+      } else {
+        incr new_markers
+      }
+    }
+    puts "checks: $new_markers new router markers, $inherited left by the routing stage ($drc_report)"
+    if { $new_markers != 0 } {
+      lappend failures "$new_markers new router markers ($drc_report)"
+    }
+  }
+
+  if { ![design_is_routed -verbose] } {
+    lappend failures "nets without wires"
+  }
+
+  set wired_after [eco_wired_nets $block]
+  set expected [expr { [llength $wired_before] - $gone + $new_nets }]
+  puts "checks: [llength $wired_after] nets with wires, [llength $wired_before] before, $new_nets new, $gone removed"
+  if { [llength $wired_after] != $expected } {
+    lappend failures "[llength $wired_after] nets with wires where $expected are expected"
+  }
+  return $failures
+}

@@ -1,0 +1,224 @@
+# PARASITICS
+# The routed nets keep the extracted parasitics of flow/eco.tcl. The resizer
+# estimates the nets that it changes from the incremental global route.
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+foreach corner { slow fast } {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src detailed_routing
+set_dont_use $::env(DONT_USE_CELLS)
+set setup_margin $::env(FXI_ECO_SETUP_MARGIN)
+set hold_margin $::env(FXI_ECO_HOLD_MARGIN)
+
+foreach corner { slow fast } {
+  puts [format "before, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+
+# SNAPSHOT
+source $::env(FXI_FLOW_DIR)/eco_checks.tcl
+
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getOrient] {*}[$inst getLocation]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set wired_before [eco_wired_nets $block]
+
+# REPAIR
+# repair_design builds its buffer trees from the global routes, which a
+# routed database lacks for some nets (RSZ-0074), so it runs on Steiner
+# estimates, and only where a limit is broken.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+if { $design_violations > 0 } {
+  est::set_parasitics_src placement
+  repair_design -verbose
+  est::set_parasitics_src detailed_routing
+}
+repair_timing -setup -setup_margin $setup_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# LEGALIZATION
+# Cells that the repair left as they were are locked, so that only new and
+# resized cells move and no other wire needs routing again.
+set locked {}
+set added 0
+set resized 0
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name] } {
+    incr added
+    continue
+  }
+  if { [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] } {
+    incr resized
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set moved 0
+dict for {name cell} $cells_before {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
+  if { [lrange $cell 1 2] ne [$inst getLocation] } {
+    incr moved
+  }
+}
+set removed [expr { [dict size $cells_before] + $added - [llength [$block getInsts]] }]
+puts "repair: $added cells added, $resized resized, $removed removed, $moved moved"
+
+# REROUTING
+# Every net whose pins changed or moved loses its wires, and the incremental
+# global route gives it new guides.
+set rerouted {}
+set new_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $pins_before $name] } {
+    incr new_nets
+    continue
+  }
+  if { [dict get $pins_before $name] eq [net_pins $net] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+set gone 0
+foreach name $wired_before {
+  if { [$block findNet $name] == "NULL" } {
+    incr gone
+  }
+}
+puts "repair: [llength $rerouted] nets routed again, $new_nets new nets, $gone wired nets removed"
+global_route -end_incremental
+
+# DETAILED ROUTING
+# The router takes the settings of the flow's own routing stage. It can stop
+# with DRT-1231 (a pin without access point) on a net that the repair did not
+# touch. That net loses its wires as well, and the router starts again.
+proc route_eco { tag } {
+  global block
+  set command [list detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_5_eco_${tag}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/5_5_eco_maze.log \
+    -verbose 1]
+  append_env_var command dbProcessNode -db_process_node 1
+  append_env_var command OR_SEED -or_seed 1
+  append_env_var command OR_K -or_k 1
+  append_env_var command VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var command VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var command DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var command REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var command DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  set route_log $::env(LOG_DIR)/5_5_eco_${tag}.log
+  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
+    if { ![catch { tee -file $route_log $command } message] } {
+      return
+    }
+    if { ![string match "*DRT-1231*" $message] } {
+      error $message
+    }
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set cleared 0
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [file dirname $pin_name]]
+      if { $inst == "NULL" } {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
+      }
+      if { $inst == "NULL" } {
+        error "DRT-1231 names $pin_name, which is not in the database"
+      }
+      set net [[$inst findITerm [file tail $pin_name]] getNet]
+      set wire [$net getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr cleared
+        puts "DRT-1231 on $pin_name: wires of [$net getName] removed"
+      }
+    }
+    if { $cleared == 0 } {
+      error "DRT-1231 again with no wire left to remove"
+    }
+  }
+  error "detailed routing still stops with DRT-1231 after [expr { $attempt - 1 }] attempts"
+}
+
+route_eco route
+
+# ANTENNAS
+set failures {}
+set antenna_report $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if { [check_antennas -report_file $antenna_report] } {
+  repair_antennas
+  route_eco antenna_route
+  if { [check_antennas -report_file $antenna_report] } {
+    lappend failures "antenna violations remain ($antenna_report)"
+  }
+  set drc_report $::env(REPORTS_DIR)/5_5_eco_antenna_route_drc.rpt
+} else {
+  set drc_report $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# CHECKS
+lappend failures {*}[eco_routing_failures $block $drc_report $::env(REPORTS_DIR)/5_route_drc.rpt \
+  $wired_before $new_nets $gone]
+if { [llength $failures] > 0 } {
+  write_db $::env(RESULTS_DIR)/5_5_eco_failed.odb
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  error "the ECO repair failed its checks, see 5_5_eco_failed.odb"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

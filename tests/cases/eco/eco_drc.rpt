@@ -1,0 +1,12 @@
+violation type: Rect Only
+	srcs: net:pll_core_clock
+	bbox = (65.3280, 53.2000) - (65.3520, 53.2270) on Layer M5
+violation type: Rect Only
+	srcs: net:pll_core_clock
+	bbox = (65.3280, 53.2000) - (65.3640, 53.2240) on Layer M5
+violation type: Rect Only
+	srcs: net:pll_core_clock
+	bbox = (65.3160, 53.2000) - (65.3520, 53.2240) on Layer M5
+violation type: Metal Spacing
+	srcs: net:u_member0/u_corrupt/u_rule_bank/_2543_ net:VSS
+	bbox = (93.4170, 191.6830) - (93.4200, 191.7170) on Layer M3
