@@ -53,13 +53,14 @@ export ABC_CLOCK_PERIOD_IN_PS  = 941
 
 # FLOORPLAN
 # The outline is computed from the netlist at 56% utilization and 1.6 times
-# as tall as wide. FXI_CORE_WIDTH and FXI_CORE_HEIGHT freeze it.
+# as tall as wide. FXI_CORE_WIDTH and FXI_CORE_HEIGHT freeze it: these are
+# the core of the RTL freeze candidate (34580ed), which later RTL keeps.
 export FXI_UTILIZATION   = 0.56
 export FXI_UTILIZATION_TOLERANCE = 0.03
 export FXI_ASPECT_RATIO  = 1.6
 export FXI_CORE_MARGIN   = 1.08
-export FXI_CORE_WIDTH   ?=
-export FXI_CORE_HEIGHT  ?=
+export FXI_CORE_WIDTH   ?= 120.69
+export FXI_CORE_HEIGHT  ?= 193.05
 export PRE_FLOORPLAN_TCL  = $(FXI_FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FXI_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(FXI_FLOW_DIR)/pins.tcl
