@@ -81,6 +81,14 @@ export POST_GLOBAL_PLACE_TCL   = $(FXI_FLOW_DIR)/scan_stitch.tcl
 export FXI_SCAN_PORT_BUFFER    = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL   = $(FXI_FLOW_DIR)/post_place.tcl
 
+# DESIGN REPAIR
+# Routed nets come out up to 10% slower than the global route's estimate: a
+# 99-load net in member 1's framer reached 351 ps at FF after routing against
+# the 320 ps limit. repair_design therefore works to 80% of the slew and
+# capacitance limits, in placement and at global route.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # CLOCK TREE
 include $(FXI_FLOW_DIR)/cts_settings.mk
 export SKIP_CTS_REPAIR_TIMING  = 1

@@ -407,7 +407,7 @@ for { set added 0 } { $added <= $::env(FXI_BALANCE_LIMIT) } { incr added } {
   }
   insert_buffer -buffer_cell $::env(FXI_BALANCE_BUF) -load_pins $root_pin \
     -location [list [expr { double($root_x) / $dbu }] [expr { double($root_y) / $dbu + 0.27 * ($added + 1) }]] \
-    -buffer_name clock_balance -net_name clock_balance
+    -buffer_name clock_balance -net_name clock_balance_net
   set chain_head [[[[sta::sta_to_db_pin $root_pin] getNet] getFirstOutput] getInst]
   set root_pin [get_pins [$chain_head getName]/A]
 }
@@ -442,7 +442,7 @@ for { set pass 1 } { $pass <= $::env(FXI_GATE_PASSES) } { incr pass } {
       lassign [centre_of [$inst getBBox]] x y
       insert_buffer -buffer_cell $::env(FXI_BALANCE_BUF) -load_pins [get_pins [$clock_pin getName]] \
         -location [list [expr { double($x) / $dbu - 0.5 }] [expr { double($y) / $dbu }]] \
-        -buffer_name clock_gate_delay -net_name clock_gate_delay
+        -buffer_name clock_gate_delay -net_name clock_gate_delay_net
       incr delayed
     }
   }
