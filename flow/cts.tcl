@@ -259,8 +259,21 @@ foreach gate $compact_gates {
   }
   lassign [centre_of [$inst getBBox]] x y
   set pins [lmap iterm $loads { get_pins [$iterm getName] }]
+
+  # The leaf buffer sits at the centre of its registers. Beside the gate, a
+  # branch of 37 registers spread over 35 um reached 64 ps of clock slew at
+  # TT at its far end, over the 60 ps that sign-off allows.
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [centre_of [[$iterm getInst] getBBox]] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  set leaf_x [expr { double($sum_x) / $count / $dbu }]
+  set leaf_y [expr { double($sum_y) / $count / $dbu }]
   insert_buffer -net [$gated_net getName] -buffer_cell $buffer_cell -load_pins $pins \
-    -location [list [expr { double($x) / $dbu + 1.0 }] [expr { double($y) / $dbu }]] \
+    -location [list $leaf_x $leaf_y] \
     -buffer_name [$inst getName]_leaf -net_name [$gated_net getName]_leaf
   set leaf_input {}
   foreach iterm [$gated_net getITerms] {
