@@ -101,10 +101,10 @@ reason = "response words, loaded before the acknowledge rises and held until the
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_bridge.u_acknowledge_sync.q"]
+from = ["u_mgmt_regs.pll_div[0]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the scan chain that closes on the management flops leaves through this scan_out bit, which is read only in shift mode, where test_clk clocks both ends"
+reason = "the scan chain that closes on the management flops leaves through this scan_out bit, which is read only in shift mode, where test_clk clocks both ends; the flop is the last of chain 5 in the flow's 4_scan_chains.tsv, which follows placement"
 
 # POWER
 [power]
