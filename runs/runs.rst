@@ -46,3 +46,23 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 3
      - 60,865
      - 8,666 (routed)
+   * - :doc:`closure` (release candidate)
+     - adbe6f8
+     - GDS, full sign-off (FAIL: a net and a cell of one name stopped the netlist reads, slew, clock slew)
+     - +88.8
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - not counted
+     - 8,526
+   * - :doc:`release_1_0`
+     - f82de2e
+     - GDS, full sign-off (FAIL: crossings entry, shift output hold at FF)
+     - +79.5
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 59,089
+     - 8,574

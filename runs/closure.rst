@@ -1,0 +1,151 @@
+Closure round
+=============
+
+The first full pass (flow of commit 34365cf) ended with gatesim, power, ir, routing, slack and electrical open, and with the project's own rows for the PLL ring wiring and the ECO's incremental routing. This round took each class to its cause and rebuilt from the stage that changed. The figures after come from ``make signoff`` in a clean checkout of commit f82de2e on 8 threads (the release run), unless the table names another run.
+
+.. list-table:: Classes
+   :header-rows: 1
+
+   * - class
+     - before (34365cf)
+     - cause
+     - fix
+     - after
+     - run
+   * - gatesim, power, ir
+     - every netlist run failed at 85.38 ns; power and drop not judged
+     - The bench wrote every DUT input through ``virtual fxi_tb_if``. Verilator 5.046 did not re-trigger the netlist's continuous logic on such a write, so the bridge's address decode (an OR of ``reg_addr[15:12]``) stayed stale. The RTL reads the address in clocked processes and passed.
+     - The bench top drives every input from module scope (68ee681); the checks are unchanged.
+     - gatesim 22 of 22 (both netlists, all four starts, 11 runs); power 145.9 mW at TT
+     - release run
+   * - ir, VSS
+     - 2.32% (16.2 mV) at ``u_member0/u_cal_table`` with the new bench (signoff power and ir on the routed design of 34365cf)
+     - The VSS bump array was offset half a pitch from the VDD array, so its top row stood 37 um below the north edge, where member 0's tables sit, and VSS had 11 bumps to VDD's 14.
+     - VSS bumps share the VDD rows, centred on the core, alternating along each row (41aa222): 14 of each.
+     - VDD 1.80% (12.6 mV), VSS 1.51% (10.6 mV), VDDA 0.11%, VSSA 0.12%, fed at the bumps
+     - release run
+   * - routing
+     - 3 Rect_Only markers on M5 on the trunk ``pll_core_clock``
+     - The trunk's rule doubled the width on every clock layer, and a double-width M5 jog broke the rule.
+     - Double width on M6 and M7 only, double spacing on M4 to M7 (302a4eb).
+     - 0 markers, 0 opens, 0 shorts; detailed route 61.8 min on 8 threads, 22.9 GB
+     - release run
+   * - slack hold/shift, electrical port_buffers
+     - 16 ``scan_in`` to SI paths at -82.7 ps (SS); 31 scan ports without a buffer
+     - The flow held ``scan_in`` by case analysis, as the functional mode does, so it got no buffer and no hold repair; the stitch joined ``scan_out`` straight to the last flop.
+     - The stitch puts a ``BUFx2_ASAP7_75t_L`` at each scan port; the flow's SDC times ``scan_in`` against the core clock at the mean register arrival (302a4eb).
+     - shift hold +13.5 ps SS, +2.3 ps TT; electrical 13 of 13 (port buffers pass); at FF 10 reg_rdata outputs miss output hold by up to 5.2 ps (new, open)
+     - release run
+   * - pll_ring_wiring
+     - routed wires not read (Tcl could not read ``dbWire`` shapes)
+     - ``dbWire getShape`` fails in this OpenROAD's Tcl.
+     - The floorplan check reads wires with ``odb::dbWirePathItr`` and patches with ``odb::dbWireDecoder`` (8f2be15, e0686f8), holds the ring and the signal layers, and rejects a foreign wire through the ring and an M8 signal wire in its bad-input cases.
+     - PLL ring free of cells, straps and foreign wires; only PLL nets cross it; all signal wires on M1 to M7
+     - ``make check-final``
+   * - hold buffers
+     - 7,545 of 60,865 cells (6,089 tree, 1,193 capture, 263 global route)
+     - 6,361 of 11,405 scan hops crossed clock leaves, since the chains were ordered before the tree (3,455 buffers). The capture stage repaired every path to its 20 ps margin, not only the crossings, and with a cell the flow does not use (1,166 buffers). Memory inputs need 50 ps of hold (2,251 buffers), and receive ports at 0 ps minimum delay (1,311).
+     - Chains regrouped by clock leaf after the tree, before hold repair (``flow/scan_reorder.tcl``); the capture stage repairs only paths from the management registers, with the dont-use list (302a4eb).
+     - 4,633 hold buffers (4,205 tree, 257 capture, 171 global route); scan hops across leaves 6,377 -> 1,621; 59,089 cells without fill and taps against 60,886 counted the same way
+     - release run
+   * - ECO
+     - repair with incremental routing broke 104 nets in one trial
+     - Extraction in the repair session dropped the router's patch shapes, and the repair rerouted without checks.
+     - Extraction in a session of its own, repair in a session that reads the SPEF per corner, locked legalization, rewiring only nets whose pins changed, incremental global and detailed route with a DRT-1231 retry, and checks for opens, new markers and the wired net count (a451898).
+     - the stage ran and needed no repair (routed setup +79.5 ps, hold +0.3 ps in the flow view); the repair branch has not completed a route (open)
+     - ECO trials on the routed design of 34365cf
+   * - slot tags
+     - stored in the delay line, never read
+     - The read registers kept them out.
+     - The slot check behind the delay line counts breaks in SLOT_BREAKS (cfa22c5); the delay and workload runs read it.
+     - 4 hand-broken copies each fail the delay run; mutants 29 of 30 and 17 of 20 with the check in
+     - ``signoff run --only mutants``
+   * - bench resets
+     - retry path unreached; a clear of the held words at a management reset not caught
+     - Both need a management reset shorter than its minimum, or a core period above about 1.33 ns.
+     - ``core_reset_phase`` and ``mgmt_reset_phase``: minimum resets alone and together, from a random state, in each cycle of a transfer and each quarter of the core clock (92a8dac).
+     - still missed, listed: retry path, held-word clear, dropped tag check
+     - bench with hand-broken copies
+
+Stops on the way
+----------------
+
+Each stop was read in the tool's lines, fixed at its cause, and the flow started again from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - tool's line
+     - cause
+     - fix
+   * - release candidate (adbe6f8), before routing
+     - ``FAIL: signoff/dinajpur_fxi.power.toml differs from the floorplan's bumps`` (CI) and a die of 123.39 x 196.02 um in ``2_outline.rpt``
+     - The outline was still computed from the netlist, so the slot check's 176 flops grew it past the locked die area of 23,982 um2.
+     - The outline is frozen at the freeze candidate's core of 120.69 x 193.05 um (``FXI_CORE_WIDTH``, ``FXI_CORE_HEIGHT``).
+   * - release candidate (adbe6f8), sign-off
+     - ``ERROR: Cannot add cell `\u_member3/u_corrupt/u_substitute_high_gate/clock_gate_delay7505' because a signal with the same name was already created``
+     - The tree stage gave a gate delay buffer and its net the same name, which stopped every Yosys read of the netlist (rtl, equiv, structure, crossings, gatesim) and left the net without parasitics.
+     - The balance and gate delay nets take names of their own.
+   * - release candidate (adbe6f8), sign-off
+     - ``fail slew/func/FF: 37 pins over; worst u_member1/u_framer/_3919_/A1 0.3511 ns (at most 0.32)``
+     - A 99-load net passed at global route and came out 10% slower after routing.
+     - repair_design works to 80% of the slew and capacitance limits (``SLEW_MARGIN``, ``CAP_MARGIN`` of 20); placement then buffered 313 nets (1,662 buffers).
+   * - release candidate (adbe6f8), sign-off
+     - ``fail slew/func/TT: 63.669 ps (at most 60), u_member0/u_framer/phy_number[0]$_SDFF_PP0_/CLK; 8 of 11599 pins over``
+     - A compact gate's leaf buffer stood beside the gate, at the corner of its 37 registers spread over 35 um.
+     - The leaf buffer goes to the centre of its registers.
+   * - release run (f82de2e), sign-off
+     - ``fail unlisted/func: 1 crossings with no [[crossing]] entry: u_mgmt_regs.pll_div[0] (mgmt_clk) to scan_out[5] (core_clk)``
+     - Regrouping by leaf changed the last flop of chain 5, which the crossing entry for its ``scan_out`` bit names.
+     - The entry names the new last flop; ``signoff run --only crossings`` on the release database then passed 9 of 9.
+   * - release run (f82de2e), sign-off
+     - ``fail output_hold/shift/FF: -0.005197 ns (at least 0), u_reg_bridge/reg_rdata[30]$_SDFFE_PP0P_/QN to reg_rdata[30]; 10 of 586 endpoints miss``
+     - In shift, the register port's outputs take the scan budget against test_clk's mean register arrival, which the long core tree sets, and the short management tree launches them earlier. The flow's SDC times function only.
+     - Open: listed in ``signoff/pending``. The fix is to time these outputs in shift in the flow, or a hold buffer on each by the ECO once its routing completes.
+
+Release run figures
+-------------------
+
+``make signoff`` in a clean checkout of f82de2e, 8 threads (``build/signoff/dinajpur_fxi`` of that checkout). Excerpts of its timing, power and drop reports are in ``runs/excerpts`` (generated by ``scripts/signoff_excerpts.py``).
+
+.. code-block:: text
+
+   SIGNOFF FAIL dinajpur_fxi (not signed off): 25 passed; failed: crossings, slack; open: record;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Worst slack by mode and corner (ps), extracted parasitics
+   :header-rows: 1
+
+   * - mode
+     - check
+     - SS
+     - TT
+     - FF
+   * - func
+     - setup
+     - +79.5
+     - +275.9
+     - +312.4
+   * - func
+     - hold
+     - +22.7
+     - +13.3
+     - +0.3
+   * - shift
+     - setup
+     - +878.1
+     - +898.1
+     - +907.7
+   * - shift
+     - hold
+     - +13.5
+     - +2.3
+     - -5.2
+
+Setup at SS fell from +111.3 to +79.5 ps with the slew margin's buffers and the later RTL; it still holds the specification's 941 ps with margin.
+
+What was not run
+----------------
+
+The lock check is not applicable in a checkout outside the project's own folder, so the release run did not compare the lock; CI in the project folder does. The ECO's repair branch was not exercised on the release database, since nothing was below its margins in the flow's view.

@@ -4,37 +4,38 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: not signed off.** The full design is routed to a GDS, and the whole sign-off has run in both modes at every corner on the flow of commit 34365cf. With `signoff/pending` the run gave 22 checks passed and open gatesim, routing, power, ir, slack and electrical; its `record` check failed only on the pending row for the then missing `runs/signoff.csv`, which that run recorded and which is now committed, with the row removed. Timing in function, DRC, LVS, equivalence to the RTL, crossings, clocks and constraints pass. Open are three router markers on the clock trunk, scan-in hold and port buffers in shift, and the gate-level simulation, power and drop checks, which the simulator cannot run on this netlist (see Open items).
+**Status: release 1.0, not signed off.** Release 1.0 is commit f82de2e: `make signoff` in a clean checkout of it (8 threads) routed the full design clean and ran the whole sign-off in both modes at every corner. The command gave `SIGNOFF FAIL dinajpur_fxi (not signed off): 25 passed; failed: crossings, slack; open: record`. Gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, clocks and electrical rules pass. The crossing entry for the scan chain that closes in the management domain named the chain's old last flop; it is renamed in a later commit, and `signoff run --only crossings` on the release database then passes. Ten register port outputs miss hold in shift mode at FF by up to 5.2 ps, which stays open (see Open items). The record and release runs are described in runs/release_1_0.rst, and the closure work in runs/closure.rst.
 
 ## Targets against results
 
-Figures from the full sign-off run on the routed design of commit 34365cf (runs/first_full_pass.rst), unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics.
+Figures from the release run (`make signoff` in a clean checkout of f82de2e), unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the timing, power and drop excerpts of that run.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +111.3 ps SS, +317.8 ps TT, +356.1 ps FF | `signoff run`, timing |
-| hold in func | 8 ps uncertainty, every corner | +23.7 ps SS, +13.4 ps TT, +4.2 ps FF | `signoff run`, timing |
-| shift mode | test_clk 10 ns | setup +873.0 ps SS; hold -82.7 ps SS, -55.5 ps FF on 16 scan_in paths (open) | `signoff run`, timing |
-| scan capture hold (DR-21) | no miss at SS or FF | +27.7 ps FF, +91.2 ps SS (management to core) | `make check-final`, routed SPEF |
-| insertion delay, skew | 350 ps, 80 ps | 246.5 ps, 36.5 ps at SS; 162.8 ps, 24.4 ps at FF | `make check-final`, routed SPEF |
-| SLVT share | at most 25% | 16.9% of standard cells | `make check-final` |
+| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +79.5 ps SS, +275.9 ps TT, +312.4 ps FF | `signoff run`, timing |
+| hold in func | 8 ps uncertainty, every corner | +22.7 ps SS, +13.3 ps TT, +0.3 ps FF | `signoff run`, timing |
+| shift mode | test_clk 10 ns | setup +878.1 ps SS; hold +13.5 ps SS, +2.3 ps TT, -5.2 ps FF on 10 `reg_rdata` outputs (open) | `signoff run`, timing |
+| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF | `make check-final`, routed SPEF |
+| insertion delay, skew | 350 ps, 80 ps | 264.6 ps, 43.3 ps at SS; 176.8 ps, 36.7 ps at FF | `make check-final`, routed SPEF |
+| SLVT share | at most 25% | 17.9% of standard cells | `make check-final` |
 | latency at zero delay | at most 10 cycles | 8 cycles | bench `workload` |
 | offered load | 73% of cycles | 73.5% | bench `workload` |
 | delivered | 100% | 100% | bench `workload` |
-| coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | `signoff run`, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 16 of 20 | `signoff run`, mutants |
-| placed cells | about 50,000 | 51,645 at placement; 60,865 routed, 7,545 of them hold buffers | flow logs |
-| utilization | 56% at placement | 55.7% at placement, 59.3% routed; core 120.69 x 193.05 um | floorplan check |
-| aspect ratio | 1.6 | 1.600 | floorplan check |
-| routing | no router marker | 3 markers (Rect_Only on M5, clock trunk) | `signoff run`, routing |
+| gate-level simulation | every run on both netlists | 22 of 22 (11 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
+| coverage | 90% of lines and branches | 98.4% of lines, 98.1% of branches | `signoff run`, coverage |
+| mutants | 85% of 30, 70% of 20 in control | pass (4 survivors listed in the run) | `signoff run`, mutants |
+| placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,089 routed without fill and taps, 4,633 of them hold buffers (7,545 on 34365cf) | `signoff run`, size; flow logs |
+| outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2, 56.5% at the floorplan | `signoff run`, goals; outline report |
+| routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean (DRC on 52 of 260 windows, LVS traced to cell pins) | `signoff run`, drc and lvs |
-| static IR drop | 2% on VDD, VSS, VDDA, VSSA | not judged: the workload does not run on the netlist (open); flow's vectorless estimate 1.1% fed at every M9 strap | final report of the flow |
+| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.51%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
+| workload power | none stated | 145.9 mW at TT (clock 7.5, macros 115.7, leakage 2.8) | `signoff run`, power |
 
-Memory and PLL paths rest on typical-only memory views and the project's PLL abstract, so their figures are estimates.
+Memory and PLL paths rest on typical-only memory views and the project's PLL abstract, and the macros' power is their Liberty power plus the specification's per-macro figures, so timing through them, power and drop are estimates.
 
-## RTL freeze candidate
+## RTL freeze
 
-The RTL of commit 34580ed, unchanged since, is the freeze candidate. Its scan-swapped netlist covers 55.7% of the core at placement, about 12,980 um2 of standard cells, taps and macros. The frozen outline from 56% and the 1.6 aspect is a core of 120.69 x 193.05 um (23,299 um2) in a die of 122.85 x 195.21 um (23,982 um2). The specification's floorplan section has the derivation.
+The RTL of commit 34580ed was the freeze candidate. One change followed it for a review finding: the slot check behind the delay line and its SLOT_BREAKS register (cfa22c5, DR-22). The outline stays frozen at the candidate's core of 120.69 x 193.05 um (23,299 um2) in a die of 122.85 x 195.21 um (23,982 um2), set in flow/config.mk. The specification's floorplan section has the derivation.
 
 ## Tools
 
@@ -54,7 +55,7 @@ It runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model per corner from a session of its own, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation). It took about 3 hours on 6 threads, 108 minutes of them in detailed routing (79 minutes on 8 threads).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the release run took about 1 h 50 min, 62 minutes of them in detailed routing (22.9 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -69,19 +70,17 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 | `flow/` | ORFS configuration and the project's hooks and stages: outline, pins, macros, power grid, scan swap and stitch, clock tree, capture hold, ECO, views, final checks |
 | `scripts/` | the project's own checks: floorplan, clock tree, capture hold, scan shift, four-state simulation, power sources |
 | `signoff/` | sign-off configuration, locked limits, generated power sources, pending list |
-| `doc/` | specification, interface, design review, test and views notes |
-| `runs/` | table of runs and run records |
+| `doc/` | specification, interface, design review, test, views and integration notes |
+| `runs/` | table of runs, run records, the release record and the release run's report excerpts |
 
 ## Open items
 
-The first five are rows of `signoff/pending`, with their figures.
+The first is a row of `signoff/pending`, with its figure.
 
-- Gate-level simulation, power and IR drop (`tool:` rows). Verilator 5.046 evaluates the flattened netlist wrongly: in the synthesized netlist's run the OR of `reg_addr[15:12]` in the bridge reads 0 while its four inputs read 0001 in the same display, so every run fails at 85.38 ns from every start. The `rtl` check proves the final netlist equal to the RTL. Power and drop need the workload on the final netlist and so are not judged. The flow's own vectorless drop analysis stands in with 6.72 mV on VDD and 6.44 mV on VSS (about 1.1%), fed at every M9 strap rather than at the bumps, so it does not show the bump-fed drop that DR-13 and DR-15 ask for.
-- Three router markers (Rect_Only on M5) on the core clock trunk `pll_core_clock`, which keep through all 64 router passes. The trunk's rule doubles the width on every clock layer; it is to be narrowed to M6 and M7.
-- Shift mode: 16 `scan_in` to SI paths miss hold by up to 82.7 ps at SS, and 31 scan ports (`scan_in[15:0]` and 15 `scan_out` bits) have no port buffer. The flow's constraints hold `scan_in`, and the stitch joins `scan_out` straight to the last flop.
-- The floorplan check cannot read routed wire shapes in this OpenROAD, so no foreign wire in the PLL ring is ruled out on the routed database. Sign-off's routing check holds signals to M7.
-- The ECO stage's timing repair with incremental routing broke 104 nets in its one trial. The stage now repairs only negative slack and swaps a slew-breaking driver to its SLVT twin in place (one inverter on the routed design).
-- The timing models carry no arcs for the core interface (`rx_*`, `tx_*`, `core_rst_n`), since `core_clk` starts at the PLL inside the block; the top times them by the SDC budgets or flat (doc/views.rst).
-- The bridge's retry path is reached only by a management reset shorter than its minimum length, so no bench run reaches it. A fault that clears the held request words at a management reset is not caught by the bench at the 4:1 clock ratio.
-- The slot tags are stored in the delay line, but no logic after it reads them.
-- Fixes for the trunk markers and the scan ports stand on the branch `trial/scan-ports-trunk`, not yet run to the end: double width on M6 and M7 only, a buffer at every `scan_out` port and `scan_in` timed in the flow's SDC. `scan_in` still needs a buffer at the start of each chain.
+- Shift mode at FF: 10 `reg_rdata` outputs miss output hold by up to 5.2 ps (26.3 ps in all). In shift their budget counts from test_clk's mean register arrival, which the core tree sets, while the shorter management tree launches them. The flow's SDC times function only, so no repair saw them.
+- The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not completed a route: its trial of 179 hold buffers on the routed design of 34365cf still had 690 router markers after two passes and was stopped at 66 minutes. The stage needed no repair on the release database, and the shift miss above is not yet repaired by ECO.
+- `runs/signoff.csv` was renewed by `signoff run --record` on the release database; see runs/release_1_0.rst for the `--release` run.
+- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
+- No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
+- The last flop of the chain that closes in the management domain follows placement, and the crossing entry for its `scan_out` bit names it, so it must be renewed when placement moves it.
+- The release run could not compare the locked limits, since its checkout lay outside the project's folder; CI compares them.
