@@ -55,7 +55,7 @@ It runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the release run took about 1 h 50 min, 62 minutes of them in detailed routing (22.9 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the release run took 1 h 57 min, 62 minutes of them in detailed routing (22.9 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
