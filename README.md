@@ -79,7 +79,7 @@ The first is a row of `signoff/pending`, with its figure.
 
 - Shift mode at FF: 10 `reg_rdata` outputs miss output hold by up to 5.2 ps (26.3 ps in all). In shift their budget counts from test_clk's mean register arrival, which the core tree sets, while the shorter management tree launches them. The flow's SDC times function only, so no repair saw them.
 - The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not completed a route: its trial of 179 hold buffers on the routed design of 34365cf still had 690 router markers after two passes and was stopped at 66 minutes. The stage needed no repair on the release database, and the shift miss above is not yet repaired by ECO.
-- `runs/signoff.csv` was renewed by `signoff run --record` on the release database; see runs/release_1_0.rst for the `--release` run.
+- `runs/signoff.csv` was renewed by `signoff run --record` on the release database. `signoff run --release` on it gave SIGNOFF FAIL (crossings, slack, and the release commit's stale pending row for the record), as runs/release_1_0.rst records. `.ci/run` passed in a fresh clone of 24e44ba with no HOME; later commits are documents only.
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
 - No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
 - The last flop of the chain that closes in the management domain follows placement, and the crossing entry for its `scan_out` bit names it, so it must be renewed when placement moves it.
