@@ -19,3 +19,19 @@ unset_case_analysis [get_ports {scan_in[*]}]
 set scan_outside [at_mean_arrival core_clk]
 set_input_delay {*}$scan_outside -max 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_outside -min 0 [get_ports {scan_in[*]}]
+
+# SHIFT-MODE HOLD ON THE MANAGEMENT OUTPUTS
+# The flow times function only. In shift, sign-off budgets every output from
+# test_clk's mean register arrival, which the core tree sets, while the
+# management tree that launches the register port's outputs (and a scan
+# output whose chain ends on a management flop) is shorter. On the release
+# run of f82de2e that gap was 91 ps at SS, 69 ps at TT and 56 ps at FF
+# between the reference register's clock pin and that of
+# u_reg_bridge/reg_rdata[30], and 10 reg_rdata outputs missed shift hold at
+# FF by up to 5.2 ps. The flow therefore asks these outputs for 95 ps more
+# hold than function needs, against the management reference, at both of
+# its corners. Their setup budget leaves 2.2 ns of a 4 ns period to the
+# block, so the added delay costs no setup.
+set shift_hold_gap 95
+set_output_delay {*}$mgmt_outside -min -$shift_hold_gap $reg_outputs
+set_output_delay {*}$mgmt_outside -min -$shift_hold_gap -add_delay $scan_outputs

@@ -39,6 +39,21 @@ proc regroup { units } {
   return $ordered
 }
 
+# The chain that closes on the management flops leaves through its scan_out
+# bit from a management flop, a crossing that the sign-off configuration
+# lists by the name u_mgmt_regs.*. The segment therefore ends on a single
+# flop of u_mgmt_regs: the last one in the regrouped order, which is in the
+# last leaf group where that group has one, moves to the end.
+proc end_on_register_file { units chain } {
+  for { set index [expr { [llength $units] - 1 }] } { $index > 0 } { incr index -1 } {
+    set unit [lindex $units $index]
+    if { [llength $unit] == 1 && [string match u_mgmt_regs/* [[lindex $unit 0] getName]] } {
+      return [linsert [lreplace $units $index $index] end $unit]
+    }
+  }
+  utl::error FLW 957 "The management segment of chain $chain has no u_mgmt_regs flop to end on."
+}
+
 # READ CHAINS
 set chain_file [open $::env(REPORTS_DIR)/3_scan_chains.tsv]
 set rows {}
@@ -118,8 +133,12 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
         lappend units [list $inst]
       }
     }
+    set grouped [regroup $units]
+    if { $segment_index == 1 } {
+      set grouped [end_on_register_file $grouped $chain]
+    }
     set flat_before [concat {*}$units]
-    set flat_after [concat {*}[regroup $units]]
+    set flat_after [concat {*}$grouped]
     foreach from [lrange $flat_before 0 end-1] to [lrange $flat_before 1 end] {
       incr crossings_before [expr { [leaf_of $from] ne [leaf_of $to] }]
     }

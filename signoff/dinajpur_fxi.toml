@@ -101,10 +101,10 @@ reason = "response words, loaded before the acknowledge rises and held until the
 
 [[crossing]]
 scheme = "other"
-from = ["u_mgmt_regs.pll_div[0]"]
+from = ["u_mgmt_regs.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the scan chain that closes on the management flops leaves through this scan_out bit, which is read only in shift mode, where test_clk clocks both ends; the flop is the last of chain 5 in the flow's 4_scan_chains.tsv, which follows placement"
+reason = "the scan chain that closes on the management flops leaves through one scan_out bit, which is read only in shift mode, where test_clk clocks both ends; which flop ends the chain follows placement, and flow/scan_reorder.tcl makes it a flop of u_mgmt_regs (the flow's 4_scan_chains.tsv lists it)"
 
 # POWER
 [power]
