@@ -3,22 +3,7 @@ source $::env(FXI_FLOW_DIR)/views_common.tcl
 require_settings { VIEWS_CORNER VIEWS_LIBRARIES VIEWS_ODB VIEWS_PARASITICS VIEWS_SDC VIEWS_BOUNDARY PLATFORM_TCL }
 set corner $::env(VIEWS_CORNER)
 
-# LIBRARIES
-source $::env(PLATFORM_TCL)
-read_corner_libraries $corner $::env(VIEWS_LIBRARIES)
-read_db $::env(VIEWS_ODB)
-
-# PARASITICS
-# "placement" estimates the wires, for a trial on an unrouted database.
-if { $::env(VIEWS_PARASITICS) == "placement" } {
-  read_parasitics ""
-  puts "note: the windows are a trial only"
-} else {
-  set unannotated [read_parasitics $::env(VIEWS_PARASITICS)]
-  if { $unannotated > 0 } {
-    error "$unannotated loaded drivers have no parasitics in $::env(VIEWS_PARASITICS)"
-  }
-}
+read_corner_design $corner "the windows are a trial only"
 
 # CONSTRAINTS
 # The functional SDC as signed off, driver and loads included. Its clock

@@ -25,3 +25,22 @@ proc read_corner_libraries { corner libraries } {
     error "the libraries of the $corner corner need the kit cells and one PLL view"
   }
 }
+
+# DESIGN
+# The corner's libraries, the database and its parasitics. "placement"
+# estimates the wires instead, for a trial on an unrouted database, and
+# marks the written view as a trial.
+proc read_corner_design { corner trial_note } {
+  source $::env(PLATFORM_TCL)
+  read_corner_libraries $corner $::env(VIEWS_LIBRARIES)
+  read_db $::env(VIEWS_ODB)
+  if { $::env(VIEWS_PARASITICS) == "placement" } {
+    read_parasitics ""
+    puts "note: $trial_note"
+    return
+  }
+  set unannotated [read_parasitics $::env(VIEWS_PARASITICS)]
+  if { $unannotated > 0 } {
+    error "$unannotated loaded drivers have no parasitics in $::env(VIEWS_PARASITICS)"
+  }
+}

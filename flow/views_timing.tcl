@@ -3,23 +3,9 @@ source $::env(FXI_FLOW_DIR)/views_common.tcl
 require_settings { VIEWS_CORNER VIEWS_LIBRARIES VIEWS_ODB VIEWS_PARASITICS VIEWS_LIB VIEWS_SDC PLATFORM_DIR PLATFORM_TCL }
 set corner $::env(VIEWS_CORNER)
 
-# LIBRARIES
-source $::env(PLATFORM_TCL)
-read_corner_libraries $corner $::env(VIEWS_LIBRARIES)
-read_db $::env(VIEWS_ODB)
-
-# PARASITICS
+# DESIGN
 # The extraction rules are a single set, so every corner reads the same SPEF.
-# "placement" estimates the wires instead, for a trial on an unrouted database.
-if { $::env(VIEWS_PARASITICS) == "placement" } {
-  read_parasitics ""
-  puts "note: the model is a trial only"
-} else {
-  set unannotated [read_parasitics $::env(VIEWS_PARASITICS)]
-  if { $unannotated > 0 } {
-    error "$unannotated loaded drivers have no parasitics in $::env(VIEWS_PARASITICS)"
-  }
-}
+read_corner_design $corner "the model is a trial only"
 
 # CONSTRAINTS
 set ::clock_tree_built 1
