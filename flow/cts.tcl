@@ -241,40 +241,65 @@ if { [llength $dropped] } {
 }
 
 # COMPACT GATED BRANCHES
-# The gate drives one small buffer beside it, which drives a buffer sized by
-# the registers, so that every gated branch has two stages like those that
-# the tree builder made.
+# The gate drives one small buffer beside it, which drives leaf buffers sized
+# by their registers, so that every gated branch has two stages like those
+# that the tree builder made. The registers are halved along the longer side
+# until each group spans at most FXI_GATE_LEAF_SPAN (half perimeter), and each
+# group's leaf buffer sits at its centre. One leaf buffer at the centre of 37
+# registers over 36 um gave 64 ps of clock slew at TT at the far registers,
+# over the 60 ps that sign-off allows (release run of 6a8b58f).
+proc load_centre { iterm } {
+  return [centre_of [[$iterm getInst] getBBox]]
+}
+
+proc leaf_groups { loads } {
+  global dbu
+  set xs [lmap iterm $loads { lindex [load_centre $iterm] 0 }]
+  set ys [lmap iterm $loads { lindex [load_centre $iterm] 1 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $loads] < 2 || double($width + $height) / $dbu <= $::env(FXI_GATE_LEAF_SPAN) } {
+    return [list $loads]
+  }
+  set axis [expr { $width >= $height ? 0 : 1 }]
+  set sorted [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [load_centre $iterm] $axis] }]]
+  set half [expr { [llength $sorted] / 2 }]
+  set low [lmap pair [lrange $sorted 0 [expr { $half - 1 }]] { lindex $pair 0 }]
+  set high [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]
+  return [concat [leaf_groups $low] [leaf_groups $high]]
+}
+
+set leaf_count 0
 foreach gate $compact_gates {
   lassign $gate inst gated_net loads
-  set count [llength $loads]
-  set buffer_cell ""
-  foreach {limit cell} $::env(FXI_GATE_BUFFERS) {
-    if { $count <= $limit } {
-      set buffer_cell $cell
-      break
-    }
-  }
-  if { $buffer_cell eq "" } {
-    error "no gate buffer listed for $count registers"
-  }
   lassign [centre_of [$inst getBBox]] x y
-  set pins [lmap iterm $loads { get_pins [$iterm getName] }]
-
-  # The leaf buffer sits at the centre of its registers. Beside the gate, a
-  # branch of 37 registers spread over 35 um reached 64 ps of clock slew at
-  # TT at its far end, over the 60 ps that sign-off allows.
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $loads {
-    lassign [centre_of [[$iterm getInst] getBBox]] load_x load_y
-    incr sum_x $load_x
-    incr sum_y $load_y
+  foreach group [leaf_groups $loads] {
+    set count [llength $group]
+    set buffer_cell ""
+    foreach {limit cell} $::env(FXI_GATE_BUFFERS) {
+      if { $count <= $limit } {
+        set buffer_cell $cell
+        break
+      }
+    }
+    if { $buffer_cell eq "" } {
+      error "no gate buffer listed for $count registers"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [load_centre $iterm] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set leaf_x [expr { double($sum_x) / $count / $dbu }]
+    set leaf_y [expr { double($sum_y) / $count / $dbu }]
+    insert_buffer -net [$gated_net getName] -buffer_cell $buffer_cell \
+      -load_pins [lmap iterm $group { get_pins [$iterm getName] }] \
+      -location [list $leaf_x $leaf_y] \
+      -buffer_name [$inst getName]_leaf -net_name [$gated_net getName]_leaf
+    incr leaf_count
   }
-  set leaf_x [expr { double($sum_x) / $count / $dbu }]
-  set leaf_y [expr { double($sum_y) / $count / $dbu }]
-  insert_buffer -net [$gated_net getName] -buffer_cell $buffer_cell -load_pins $pins \
-    -location [list $leaf_x $leaf_y] \
-    -buffer_name [$inst getName]_leaf -net_name [$gated_net getName]_leaf
   set leaf_input {}
   foreach iterm [$gated_net getITerms] {
     if { [$iterm isInputSignal] } {
@@ -285,7 +310,7 @@ foreach gate $compact_gates {
     -location [list [expr { double($x) / $dbu + 0.5 }] [expr { double($y) / $dbu }]] \
     -buffer_name [$inst getName]_buffer -net_name [$gated_net getName]_buffered
 }
-puts "[llength $compact_gates] clock gates drive their registers through one buffer, [llength $spread_gates] through a branch of the tree builder"
+puts "[llength $compact_gates] clock gates drive their registers through $leaf_count leaf buffers, [llength $spread_gates] through a branch of the tree builder"
 
 # MEMORY CLOCK PINS ON THE REGISTER TREE
 # A memory clock pin loads 25 fF, as much as a leaf's registers together, so

@@ -17,8 +17,10 @@ export FXI_GATE_CLUSTER_DIAMETER = 30
 
 # Gated branches
 # A gate whose registers span at most FXI_GATE_SPAN um (half perimeter)
-# drives FXI_GATE_BUF and a leaf buffer picked by register count.
+# drives FXI_GATE_BUF and leaf buffers picked by register count, one for
+# each group of registers within FXI_GATE_LEAF_SPAN um.
 export FXI_GATE_SPAN    = 40
+export FXI_GATE_LEAF_SPAN = 16
 export FXI_GATE_BUF     = BUFx4_ASAP7_75t_SL
 export FXI_GATE_BUFFERS = 12 BUFx4_ASAP7_75t_SL 24 BUFx6f_ASAP7_75t_SL 64 BUFx16f_ASAP7_75t_SL
 
