@@ -93,10 +93,7 @@ export CAP_MARGIN  = 20
 include $(FXI_FLOW_DIR)/cts_settings.mk
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FXI_FLOW_DIR)/post_cts.tcl
-# Detailed routing took about 10 ps of hold from the global route's estimate
-# on the memory write data inputs at FF: the release run of 6a8b58f, repaired
-# to 10 ps, signed off at +0.25 ps there.
-export HOLD_SLACK_MARGIN       = 15
+export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
 # ROUTING
