@@ -53,7 +53,7 @@ The first full pass (flow of commit 34365cf) ended with gatesim, power, ir, rout
      - Extraction in the repair session dropped the router's patch shapes, and the repair rerouted without checks.
      - Extraction in a session of its own, repair in a session that reads the SPEF per corner, locked legalization, rewiring only nets whose pins changed, incremental global and detailed route with a DRT-1231 retry, and checks for opens, new markers and the wired net count (a451898).
      - the stage ran and needed no repair (routed setup +79.5 ps, hold +0.3 ps in the flow view); the repair branch has not completed a route (open)
-     - ECO trials on the routed design of 34365cf
+     - ECO trials on the routed designs of 34365cf and f82de2e
    * - slot tags
      - stored in the delay line, never read
      - The read registers kept them out.
@@ -98,11 +98,36 @@ Each stop was read in the tool's lines, fixed at its cause, and the flow started
    * - release run (f82de2e), sign-off
      - ``fail unlisted/func: 1 crossings with no [[crossing]] entry: u_mgmt_regs.pll_div[0] (mgmt_clk) to scan_out[5] (core_clk)``
      - Regrouping by leaf changed the last flop of chain 5, which the crossing entry for its ``scan_out`` bit names.
-     - The entry names the new last flop; ``signoff run --only crossings`` on the release database then passed 9 of 9.
+     - The entry named the new last flop, and ``signoff run --only crossings`` on the release database then passed 9 of 9. Since the last flop follows placement, ``flow/scan_reorder.tcl`` now ends the management segment on a flop of ``u_mgmt_regs`` and the entry names ``u_mgmt_regs.*`` (6a8b58f). An entry that also named the other management blocks failed, because each name must match a crossing.
    * - release run (f82de2e), sign-off
      - ``fail output_hold/shift/FF: -0.005197 ns (at least 0), u_reg_bridge/reg_rdata[30]$_SDFFE_PP0P_/QN to reg_rdata[30]; 10 of 586 endpoints miss``
      - In shift, the register port's outputs take the scan budget against test_clk's mean register arrival, which the long core tree sets, and the short management tree launches them earlier. The flow's SDC times function only.
-     - Open: listed in ``signoff/pending``. The fix is to time these outputs in shift in the flow, or a hold buffer on each by the ECO once its routing completes.
+     - The flow's SDC asks the register port's outputs, and the scan outputs against the management reference, for 95 ps more hold than function needs, the gap between the trees at SS (91 ps; 69 at TT, 56 at FF) with a little margin (6a8b58f). The tree stage then found 1,993 hold endpoints for 1,959. In the candidate of 6a8b58f every output held in shift, the worst at FF by +39.1 ps (``tx_data[113]``).
+   * - release candidate (6a8b58f), sign-off
+     - ``fail slew/func/TT: 63.994 ps (at most 60), u_member0/u_framer/phy_number[6]$_SDFF_PP0_/CLK; 8 of 11599 pins over``
+     - The same gated branch as in adbe6f8. Its one leaf buffer at the centre of 37 registers over 36 um gave 17 ps at its output, 49 ps at the registers 9 um away and 64 ps at the 8 registers 14 um away, at TT with sign-off's TT SPEF. No other clock pin of that run was above 48 ps.
+     - Each compact gate's registers are halved along the longer side until each group spans at most 16 um, and each group gets its own leaf buffer at its centre (f9964b3): 274 leaf buffers for 184 compact gates.
+   * - release candidate (6a8b58f), sign-off (passed)
+     - ``hold/func/FF pass 0.000251 ns (at least 0), u_member1/u_framer/entry_data[125]$_SDFF_PP0_/QN to u_member1/u_delay_line/g_regfile[1].u_regfile/u_macro/wdata_in[57]``
+     - Detailed routing took about 10 ps from the global route's estimate on the memory write data inputs, which were repaired to the 10 ps margin.
+     - ``HOLD_SLACK_MARGIN`` of 15 (f9964b3). That run was stopped in detailed routing: its tree stage had put in 5,818 hold buffers for 2,896 endpoints (4,431 at a margin of 10), enough to move the recorded cell area past its 2% band. The margin is 10 again, and the flow's SDC gives the 32 memory clock pins a hold uncertainty of 13 ps in place of 8 (f58640c): 4,837 hold buffers at the tree stage in a trial on the placed database of f82de2e.
+
+ECO trial on the release database of f82de2e
+--------------------------------------------
+
+The ECO stage of 6a8b58f ran on the routed database of f82de2e with the flow's new shift hold margin on the register port, which made the 34 outputs a real repair in the flow's view (worst hold -44.3 ps at FF). The repair put in 112 hold buffers, moved no other cell, and rewired 100 changed and 112 new nets:
+
+.. code-block:: text
+
+   repair: hold slack -44.3 ps is below the margin of 0 ps
+   repair: 112 cells added, 0 resized, 0 removed, 0 moved
+   repair: 100 nets routed again, 112 new nets, 0 wired nets removed
+   [INFO DRT-0199]   Number of violations = 913.
+   [INFO DRT-0199]   Number of violations = 698.
+   [ERROR DRT-1231] Pin u_member3/u_delay_line/bypass_second\[11\]$_DFF_P_/SE does not have access point
+   DRT-1231 on u_member3/u_delay_line/bypass_second\[11\]$_DFF_P_/SE: wires of net6964 removed
+
+The router's passes walk the whole die whatever the size of the change (17.7 minutes for the second pass on 6 threads), and after the DRT-1231 retry it started again from its first pass. The pin lies 28 um from the nearest new cell, and we found no cause for the stop in the repair itself. The restart was stopped, since its memory (22 GB) and that of a release run's detailed route would not both fit. The ECO stage therefore stays unproven on a real repair (``signoff/pending``). Two remedies remain to try: routing every signal net again from the kept guides once DRT-1231 appears, which costs about one detailed route of the flow, and routing only the changed nets in a scratch design in which all other wiring is fixed.
 
 Release run figures
 -------------------

@@ -66,3 +66,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 59,089
      - 8,574
+   * - :doc:`closure` (release candidate)
+     - 6a8b58f
+     - GDS, full sign-off (FAIL: clock-pin slew at TT on one gated branch)
+     - +84.8
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 59,232 (sign-off's placed cells; 59,068 for f82de2e)
+     - 8,586
