@@ -4,30 +4,31 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: release 1.0, not signed off.** Release 1.0 is commit f82de2e: `make signoff` in a clean checkout of it (8 threads) routed the full design clean and ran the whole sign-off in both modes at every corner. The command gave `SIGNOFF FAIL dinajpur_fxi (not signed off): 25 passed; failed: crossings, slack; open: record`. Gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, clocks and electrical rules pass. The crossing entry for the scan chain that closes in the management domain named the chain's old last flop; it is renamed in a later commit, and `signoff run --only crossings` on the release database then passes. Ten register port outputs miss hold in shift mode at FF by up to 5.2 ps, which stays open (see Open items). The record and release runs are described in runs/release_1_0.rst, and the closure work in runs/closure.rst.
+**Status: not signed off.** The last complete run is `make signoff` in a clean checkout of commit 6a8b58f (8 threads, 2 h 10 min). It routed the full design clean and ran the whole sign-off in both modes at every corner, and gave `SIGNOFF FAIL dinajpur_fxi (not signed off): 27 passed; failed: clocks`. The one miss is clock-pin slew at TT: 64.0 ps against 60 ps on the 8 far registers of one gated branch. Timing in both modes at every corner, crossings, record, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence and the electrical rules pass, and `make check-final` passed. Commit f9964b3 splits such branches into leaf groups of at most 16 um, and f58640c gives the memory inputs a hold margin of their own in the flow. The run of f58640c had not ended when these figures were written (see Open items). Release 1.0 (f82de2e) is described in runs/release_1_0.rst, and the closure work in runs/closure.rst.
 
 ## Targets against results
 
-Figures from the release run (`make signoff` in a clean checkout of f82de2e), unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the timing, power and drop excerpts of that run.
+Figures from the candidate run (`make signoff` in a clean checkout of 6a8b58f), unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the timing, power and drop excerpts of the release run of f82de2e.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +79.5 ps SS, +275.9 ps TT, +312.4 ps FF | `signoff run`, timing |
-| hold in func | 8 ps uncertainty, every corner | +22.7 ps SS, +13.3 ps TT, +0.3 ps FF | `signoff run`, timing |
-| shift mode | test_clk 10 ns | setup +878.1 ps SS; hold +13.5 ps SS, +2.3 ps TT, -5.2 ps FF on 10 `reg_rdata` outputs (open) | `signoff run`, timing |
+| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +84.8 ps SS, +277.1 ps TT, +314.1 ps FF | `signoff run`, slack |
+| hold in func | 8 ps uncertainty, every corner | +22.1 ps SS, +13.1 ps TT, +0.3 ps FF | `signoff run`, slack |
+| shift mode | test_clk 10 ns | setup +878.5 ps SS; hold +22.1 ps SS, +13.1 ps TT, +0.3 ps FF; output hold +39.1 ps FF | `signoff run`, slack |
+| clock-pin slew | 60 ps at TT (sign-off's bar) | 64.0 ps on 8 registers of one gated branch (open, fixed in f9964b3) | `signoff run`, clocks |
 | scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF | `make check-final`, routed SPEF |
-| insertion delay, skew | 350 ps, 80 ps | 264.6 ps, 43.3 ps at SS; 176.8 ps, 36.7 ps at FF | `make check-final`, routed SPEF |
-| SLVT share | at most 25% | 17.9% of standard cells | `make check-final` |
+| insertion delay, skew | 350 ps, 80 ps | 265.8 ps, 46.4 ps at SS; 178.0 ps, 38.9 ps at FF | `make check-final`, routed SPEF |
+| SLVT share | at most 25% | 17.8% of standard cells | `make check-final` |
 | latency at zero delay | at most 10 cycles | 8 cycles | bench `workload` |
 | offered load | 73% of cycles | 73.5% | bench `workload` |
 | delivered | 100% | 100% | bench `workload` |
 | gate-level simulation | every run on both netlists | 22 of 22 (11 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
 | coverage | 90% of lines and branches | 98.4% of lines, 98.1% of branches | `signoff run`, coverage |
-| mutants | 85% of 30, 70% of 20 in control | pass (4 survivors listed in the run) | `signoff run`, mutants |
-| placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,089 routed without fill and taps, 4,633 of them hold buffers (7,545 on 34365cf) | `signoff run`, size; flow logs |
-| outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2, 56.5% at the floorplan | `signoff run`, goals; outline report |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (4 survivors listed in the run) | `signoff run`, mutants |
+| placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,232 placed (sign-off's count) | `signoff run`, size and placement |
+| outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2 | `signoff run`, goals; outline report |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
-| DRC, LVS | clean | clean (DRC on 52 of 260 windows, LVS traced to cell pins) | `signoff run`, drc and lvs |
+| DRC, LVS | clean | clean | `signoff run`, drc and lvs |
 | static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.51%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
 | workload power | none stated | 145.9 mW at TT (clock 7.5, macros 115.7, leakage 2.8) | `signoff run`, power |
 
@@ -55,7 +56,7 @@ It runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the release run took 1 h 57 min, 62 minutes of them in detailed routing (22.9 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -77,10 +78,9 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 The first is a row of `signoff/pending`, with its figure.
 
-- Shift mode at FF: 10 `reg_rdata` outputs miss output hold by up to 5.2 ps (26.3 ps in all). In shift their budget counts from test_clk's mean register arrival, which the core tree sets, while the shorter management tree launches them. The flow's SDC times function only, so no repair saw them.
-- The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not completed a route: its trial of 179 hold buffers on the routed design of 34365cf still had 690 router markers after two passes and was stopped at 66 minutes. The stage needed no repair on the release database, and the shift miss above is not yet repaired by ECO.
-- `runs/signoff.csv` was renewed by `signoff run --record` on the release database. `signoff run --release` on it gave SIGNOFF FAIL (crossings, slack, and the release commit's stale pending row for the record), as runs/release_1_0.rst records. `.ci/run` passed in a fresh clone of 24e44ba with no HOME; later commits are documents only.
+- The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not been seen to complete a route. On the routed design of f82de2e it added 112 hold buffers for 34 endpoints and rewired 212 nets, and the router left 913 and then 698 markers before it stopped with DRT-1231 on the SE pin of a flop that the repair had not touched. Each pass walks the whole die, so a restart after such a stop costs as much as the first attempt. The release run of f58640c needed a repair of two memory hold endpoints (one buffer) in the flow's view, and its router met DRT-1231 on another SE pin and started again; that run had not ended when these figures were written.
+- The run of f58640c is the release candidate with the clock slew fix. Its verdict is not in this README yet.
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
 - No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
-- The last flop of the chain that closes in the management domain follows placement, and the crossing entry for its `scan_out` bit names it, so it must be renewed when placement moves it.
-- The release run could not compare the locked limits, since its checkout lay outside the project's folder; CI compares them.
+- The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
+- Release runs take place in a checkout outside the project's folder, where the locked limits cannot be compared. `signoff run --only lock` in the project's folder passed on ec5f65e, and `.ci/run` passed in a fresh clone of ec5f65e with no HOME (4 threads, 18 min 28 s).
