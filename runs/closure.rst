@@ -129,6 +129,18 @@ The ECO stage of 6a8b58f ran on the routed database of f82de2e with the flow's n
 
 The router's passes walk the whole die whatever the size of the change (17.7 minutes for the second pass on 6 threads), and after the DRT-1231 retry it started again from its first pass. The pin lies 28 um from the nearest new cell, and we found no cause for the stop in the repair itself. The restart was stopped, since its memory (22 GB) and that of a release run's detailed route would not both fit. The ECO stage therefore stays unproven on a real repair (``signoff/pending``). Two remedies remain to try: routing every signal net again from the kept guides once DRT-1231 appears, which costs about one detailed route of the flow, and routing only the changed nets in a scratch design in which all other wiring is fixed.
 
+The release run of f58640c met the same stop. Its extracted routed database missed the flow's own memory hold margin at two endpoints (-4.1 ps at FF in the flow's view, where sign-off's margin would leave +0.9 ps), so the ECO stage repaired them with one hold buffer and rewired two nets. The router stopped in its first pass with DRT-1231 on the SE pin of ``u_member3/u_corrupt/u_rule_bank/fold_force[49]``, removed the wires of that pin's net (net7065, a branch of the scan enable tree) and started again; the restart's first pass left 985 markers.
+
+.. code-block:: text
+
+   repair: hold slack -4.1 ps is below the margin of 0 ps
+   repair: 1 cells added, 0 resized, 0 removed, 0 moved
+   [ERROR DRT-1231] Pin u_member3/u_corrupt/u_rule_bank/fold_force\[49\]$_SDFF_PP0_/SE does not have access point
+   DRT-1231 on u_member3/u_corrupt/u_rule_bank/fold_force\[49\]$_SDFF_PP0_/SE: wires of net7065 removed
+   [INFO DRT-0199]   Number of violations = 985.
+
+In both stops the pin was the SE pin of a scan flop, on a net that the repair had not touched.
+
 Release run figures
 -------------------
 
