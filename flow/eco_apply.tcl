@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+source $::env(FXI_FLOW_DIR)/eco_checks.tcl
+eco_signoff_hold_uncertainty
 set block [ord::get_db_block]
 
 # SWAPS

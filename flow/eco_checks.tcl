@@ -1,3 +1,14 @@
+# The flow's SDC gives the memory clock pins 5 ps more hold uncertainty than
+# sign-off, for routing to take from the repairs before it. The routed
+# database is judged and repaired at sign-off's 8 ps.
+proc eco_signoff_hold_uncertainty {} {
+  set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "is_clock"]
+  if { [llength $memory_clock_pins] == 0 } {
+    error "no memory clock pin found"
+  }
+  set_clock_uncertainty -hold 8 $memory_clock_pins
+}
+
 proc eco_wired_nets { block } {
   set names {}
   foreach net [$block getNets] {
