@@ -139,7 +139,9 @@ The release run of f58640c met the same stop. Its extracted routed database miss
    DRT-1231 on u_member3/u_corrupt/u_rule_bank/fold_force\[49\]$_SDFF_PP0_/SE: wires of net7065 removed
    [INFO DRT-0199]   Number of violations = 985.
 
-In both stops the pin was the SE pin of a scan flop, on a net that the repair had not touched.
+The restart's second pass left 943 markers, and its third stopped with DRT-1231 again, on the SI pin of ``u_member1/u_corrupt/u_rule_bank/g_rule[2].mask_low[22]``. We stopped that run there. In all three stops the pin was a scan pin (SE or SI) of a flop, on a net that the repair had not touched.
+
+The repair itself was not needed at sign-off: the flow's extra 5 ps on the memory clock pins is for the repairs before routing, and the ECO stage read it too. Its sessions now set sign-off's 8 ps on those pins (9f0099a), and the routed database of f58640c then needed no repair (``routed: worst setup slack 144.1 ps, worst hold slack 0.9 ps``). Since only the ECO scripts changed, ``make signoff`` of 9f0099a went on in the checkout of that run from its routed database, and every earlier stage was up to date.
 
 Release run figures
 -------------------
