@@ -76,3 +76,23 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 59,232 (sign-off's placed cells; 59,068 for f82de2e)
      - 8,586
+   * - :doc:`closure` (release candidate)
+     - f9964b3
+     - tree stage (stopped: 5,818 hold buffers at a 15 ps margin)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+   * - :doc:`release_1_1`
+     - f58640c, then 9f0099a
+     - GDS, full sign-off (PASS); the run of f58640c stopped in its ECO stage and went on at 9f0099a from its routed database
+     - +144.1
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 59,661 (sign-off's placed cells)
+     - 8,615

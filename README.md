@@ -4,20 +4,20 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: not signed off.** The last complete run is `make signoff` in a clean checkout of commit 6a8b58f (8 threads, 2 h 10 min). It routed the full design clean and ran the whole sign-off in both modes at every corner, and gave `SIGNOFF FAIL dinajpur_fxi (not signed off): 27 passed; failed: clocks`. The one miss is clock-pin slew at TT: 64.0 ps against 60 ps on the 8 far registers of one gated branch. Timing in both modes at every corner, crossings, record, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence and the electrical rules pass, and `make check-final` passed. Commit f9964b3 splits such branches into leaf groups of at most 16 um, and f58640c gives the memory inputs a hold margin of their own in the flow. The run of f58640c had not ended when these figures were written (see Open items). Release 1.0 (f82de2e) is described in runs/release_1_0.rst, and the closure work in runs/closure.rst.
+**Status: signed off (release 1.1, commit 9f0099a).** `make signoff` gave `SIGNOFF PASS dinajpur_fxi: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, with timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. The run started as the release run of f58640c in a clean checkout, 8 threads. Its ECO stage repaired a margin that only the flow asks for, and its router stopped on DRT-1231. Commit 9f0099a changed only the ECO scripts, so `make signoff` of 9f0099a went on in the same checkout, from the routed database that the clean run had made, and every earlier stage was up to date. runs/release_1_1.rst has the record, and runs/closure.rst the closure work. The ECO stage's incremental routing is still open (see Open items).
 
 ## Targets against results
 
-Figures from the candidate run (`make signoff` in a clean checkout of 6a8b58f), unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the timing, power and drop excerpts of the release run of f82de2e.
+Figures from the release run of 9f0099a, unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +84.8 ps SS, +277.1 ps TT, +314.1 ps FF | `signoff run`, slack |
-| hold in func | 8 ps uncertainty, every corner | +22.1 ps SS, +13.1 ps TT, +0.3 ps FF | `signoff run`, slack |
-| shift mode | test_clk 10 ns | setup +878.5 ps SS; hold +22.1 ps SS, +13.1 ps TT, +0.3 ps FF; output hold +39.1 ps FF | `signoff run`, slack |
-| clock-pin slew | 60 ps at TT (sign-off's bar) | 64.0 ps on 8 registers of one gated branch (open, fixed in f9964b3) | `signoff run`, clocks |
-| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF | `make check-final`, routed SPEF |
-| insertion delay, skew | 350 ps, 80 ps | 265.8 ps, 46.4 ps at SS; 178.0 ps, 38.9 ps at FF | `make check-final`, routed SPEF |
+| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +144.1 ps SS, +281.5 ps TT, +323.1 ps FF | `signoff run`, slack |
+| hold in func | 8 ps uncertainty, every corner | +20.7 ps SS, +12.0 ps TT, +0.9 ps FF | `signoff run`, slack |
+| shift mode | test_clk 10 ns | setup +881.4 ps SS; hold +20.7 ps SS, +12.0 ps TT, +0.9 ps FF; output hold +30.0 ps FF | `signoff run`, slack |
+| clock-pin slew | 60 ps at TT (sign-off's bar) | 36.7 ps (64.0 ps on 6a8b58f) | `signoff run`, clocks |
+| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF (worst +31.1 ps, management to core tree) | `make check-final`, routed SPEF |
+| insertion delay, skew | 350 ps, 80 ps | 260.1 ps, 35.7 ps at SS; 177.1 ps, 34.0 ps at FF | `make check-final`, routed SPEF |
 | SLVT share | at most 25% | 17.8% of standard cells | `make check-final` |
 | latency at zero delay | at most 10 cycles | 8 cycles | bench `workload` |
 | offered load | 73% of cycles | 73.5% | bench `workload` |
@@ -25,12 +25,12 @@ Figures from the candidate run (`make signoff` in a clean checkout of 6a8b58f), 
 | gate-level simulation | every run on both netlists | 22 of 22 (11 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
 | coverage | 90% of lines and branches | 98.4% of lines, 98.1% of branches | `signoff run`, coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (4 survivors listed in the run) | `signoff run`, mutants |
-| placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,232 placed (sign-off's count) | `signoff run`, size and placement |
+| placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,661 placed (sign-off's count) | `signoff run`, size and placement |
 | outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2 | `signoff run`, goals; outline report |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean | `signoff run`, drc and lvs |
-| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.51%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
-| workload power | none stated | 145.9 mW at TT (clock 7.5, macros 115.7, leakage 2.8) | `signoff run`, power |
+| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.52%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
+| workload power | none stated | 146.0 mW at TT (clock 7.5, macros 115.7, leakage 2.8) | `signoff run`, power |
 
 Memory and PLL paths rest on typical-only memory views and the project's PLL abstract, and the macros' power is their Liberty power plus the specification's per-macro figures, so timing through them, power and drop are estimates.
 
@@ -56,7 +56,7 @@ It runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); detailed routing of f58640c took 61 minutes (23.0 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -78,9 +78,9 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 The first is a row of `signoff/pending`, with its figure.
 
-- The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not been seen to complete a route. On the routed design of f82de2e it added 112 hold buffers for 34 endpoints and rewired 212 nets, and the router left 913 and then 698 markers before it stopped with DRT-1231 on the SE pin of a flop that the repair had not touched. Each pass walks the whole die, so a restart after such a stop costs as much as the first attempt. The release run of f58640c needed a repair of two memory hold endpoints (one buffer) in the flow's view, and its router met DRT-1231 on another SE pin and started again; that run had not ended when these figures were written.
-- The run of f58640c is the release candidate with the clock slew fix. Its verdict is not in this README yet.
+- The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not been seen to complete a route. On the routed design of f82de2e it added 112 hold buffers for 34 endpoints, and the router left 913 and then 698 markers before it stopped with DRT-1231. In the release run of f58640c it repaired two endpoints with one buffer, and the router stopped with DRT-1231 in its first pass and again in the third after a restart. Every stop was on a scan pin of a net that the repair had not touched, and each pass walks the whole die. Release 1.1 needed no repair at sign-off's margins. runs/closure.rst names the remedies that remain to try.
+- Release 1.1 did not run end to end in one checkout of one commit: the clean run of f58640c was stopped in its ECO stage, and `make signoff` of 9f0099a, which changed only the ECO scripts, went on from its routed database. `signoff run --release` and `--record` were not run on it.
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
 - No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
-- Release runs take place in a checkout outside the project's folder, where the locked limits cannot be compared. `signoff run --only lock` in the project's folder passed on ec5f65e, and `.ci/run` passed in a fresh clone of ec5f65e with no HOME (4 threads, 18 min 28 s).
+- Release runs take place in a checkout outside the project's folder, where the locked limits cannot be compared. `signoff run --only lock` in the project's folder passed on ec5f65e, and `.ci/run` passed in a fresh clone of ec5f65e with no HOME (4 threads, 18 min 28 s); later commits change the ECO scripts and documents.
