@@ -83,4 +83,4 @@ The first is a row of `signoff/pending`, with its figure.
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
 - No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
-- Release runs take place in a checkout outside the project's folder, where the locked limits cannot be compared. `signoff run --only lock` in the project's folder passed on ec5f65e, and `.ci/run` passed in a fresh clone of ec5f65e with no HOME (4 threads, 18 min 28 s); later commits change the ECO scripts and documents.
+- Release runs take place in a checkout outside the project's folder, where the locked limits cannot be compared. `signoff run --only lock` in the project's folder passed on ec5f65e, and `.ci/run` passed in a fresh clone of c3336f0 with no HOME (8 threads, 14 min 30 s); later commits are documents only.
