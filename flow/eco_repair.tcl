@@ -136,11 +136,25 @@ puts "repair: [llength $rerouted] nets routed again, $new_nets new nets, $gone w
 global_route -end_incremental
 
 # DETAILED ROUTING
-# The router takes the settings of the flow's own routing stage. It can stop
-# with DRT-1231 (a pin without access point) on a net that the repair did not
-# touch. That net loses its wires as well, and the router starts again.
+# Every signal net is routed again from its guides: the unchanged nets keep
+# the guides of the routing stage, and the changed and new nets have theirs
+# from the incremental global route above. Routing only the changed nets was
+# tried three times on this block (Closure record, ECO stage): each pass of
+# the router walked the whole die, met 400 to 520 spacing markers on M1 and
+# M2 in wiring that the repair had not changed, and the router stopped with
+# DRT-1231 (a pin without access point) on scan pins of untouched nets,
+# again after their wires were removed. A route from the guides costs as
+# much as the routing stage, about an hour at 8 threads.
 proc route_eco { tag } {
   global block
+  set cleared 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "route $tag: wires of $cleared signal nets removed, routing from the guides"
   set command [list detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_5_eco_${tag}_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/5_5_eco_maze.log \
@@ -153,43 +167,8 @@ proc route_eco { tag } {
   append_env_var command DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var command REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var command DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-  set route_log $::env(LOG_DIR)/5_5_eco_${tag}.log
-  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
-    if { ![catch { tee -file $route_log $command } message] } {
-      return
-    }
-    if { ![string match "*DRT-1231*" $message] } {
-      error $message
-    }
-    set stream [open $route_log]
-    set text [read $stream]
-    close $stream
-    set cleared 0
-    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set inst [$block findInst [file dirname $pin_name]]
-      if { $inst == "NULL" } {
-        set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]]
-      }
-      if { $inst == "NULL" } {
-        error "DRT-1231 names $pin_name, which is not in the database"
-      }
-      set net [[$inst findITerm [file tail $pin_name]] getNet]
-      set wire [$net getWire]
-      if { $wire != "NULL" } {
-        odb::dbWire_destroy $wire
-        incr cleared
-        puts "DRT-1231 on $pin_name: wires of [$net getName] removed"
-      }
-    }
-    if { $cleared == 0 } {
-      error "DRT-1231 again with no wire left to remove"
-    }
-  }
-  error "detailed routing still stops with DRT-1231 after [expr { $attempt - 1 }] attempts"
+  tee -file $::env(LOG_DIR)/5_5_eco_${tag}.log $command
 }
-
-route_eco route
 
 # ANTENNAS
 set failures {}
