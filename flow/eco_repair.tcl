@@ -170,6 +170,8 @@ proc route_eco { tag } {
   tee -file $::env(LOG_DIR)/5_5_eco_${tag}.log $command
 }
 
+route_eco route
+
 # ANTENNAS
 set failures {}
 set antenna_report $::env(REPORTS_DIR)/5_5_eco_antennas.log
