@@ -96,3 +96,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 59,661 (sign-off's placed cells)
      - 8,615
+   * - :doc:`release_1_2`
+     - a301ffa
+     - GDS, full sign-off (PASS), one uninterrupted ``make signoff`` in a clean checkout; routed database equal to that of release 1.1
+     - +144.1
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 59,661 (sign-off's placed cells)
+     - 8,615

@@ -4,11 +4,11 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.1, commit 9f0099a).** `make signoff` gave `SIGNOFF PASS dinajpur_fxi: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`, with timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. The run started as the release run of f58640c in a clean checkout, 8 threads. Its ECO stage repaired a margin that only the flow asks for, and its router stopped on DRT-1231. Commit 9f0099a changed only the ECO scripts, so `make signoff` of 9f0099a went on in the same checkout, from the routed database that the clean run had made, and every earlier stage was up to date. runs/release_1_1.rst has the record, and runs/closure.rst the closure work. The ECO stage's incremental routing is still open (see Open items).
+**Status: signed off (release 1.2, commit a301ffa).** One `make signoff` in a clean checkout of a301ffa, 8 threads, ran end to end and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. CI (`.ci/run` with no HOME) passed in a fresh clone of a301ffa. runs/release_1_2.rst has the record, and runs/closure.rst the closure work.
 
 ## Targets against results
 
-Figures from the release run of 9f0099a, unless noted. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts.
+Figures from the release run of a301ffa, unless noted; its routed database is the same as that of release 1.1 (9f0099a), so the figures are too. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -56,7 +56,7 @@ It runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); detailed routing of f58640c took 61 minutes (23.0 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -78,9 +78,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 The first is a row of `signoff/pending`, with its figure.
 
-- The ECO stage's repair with incremental routing (flow/eco_repair.tcl) has not been seen to complete a route. On the routed design of f82de2e it added 112 hold buffers for 34 endpoints, and the router left 913 and then 698 markers before it stopped with DRT-1231. In the release run of f58640c it repaired two endpoints with one buffer, and the router stopped with DRT-1231 in its first pass and again in the third after a restart. Every stop was on a scan pin of a net that the repair had not touched, and each pass walks the whole die. Release 1.1 needed no repair at sign-off's margins. runs/closure.rst names the remedies that remain to try.
-- Release 1.1 did not run end to end in one checkout of one commit: the clean run of f58640c was stopped in its ECO stage, and `make signoff` of 9f0099a, which changed only the ECO scripts, went on from its routed database. `signoff run --release` and `--record` were not run on it.
+- The ECO stage's repair branch (flow/eco_repair.tcl) has not yet been seen to complete on a real repair. Routing only the changed nets never completed on this block: on the routed design of f82de2e (112 hold buffers for 34 endpoints) the router left 913 and then 698 markers and stopped with DRT-1231, and in the release run of f58640c (one hold buffer) it stopped with DRT-1231 on scan pins of nets that the repair had not touched. The branch now removes the wires of every signal net after a repair and routes them again from the kept guides (fff646e, a301ffa), as long as the routing stage. Release 1.2 needed no repair. runs/closure.rst has the trials.
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
 - No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
-- Release runs take place in a checkout outside the project's folder, where the locked limits cannot be compared. `signoff run --only lock` in the project's folder passed on ec5f65e, and `.ci/run` passed in a fresh clone of c3336f0 with no HOME (8 threads, 14 min 30 s); later commits are documents only.
