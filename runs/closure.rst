@@ -52,8 +52,8 @@ The first full pass (flow of commit 34365cf) ended with gatesim, power, ir, rout
      - repair with incremental routing broke 104 nets in one trial
      - Extraction in the repair session dropped the router's patch shapes, and the repair rerouted without checks.
      - Extraction in a session of its own, repair in a session that reads the SPEF per corner, locked legalization, rewiring only nets whose pins changed, incremental global and detailed route with a DRT-1231 retry, and checks for opens, new markers and the wired net count (a451898).
-     - the stage ran and needed no repair (routed setup +79.5 ps, hold +0.3 ps in the flow view); the repair branch has not completed a route (open)
-     - ECO trials on the routed designs of 34365cf and f82de2e
+     - Routing only the changed nets stopped with DRT-1231 on untouched scan pins in three trials; after a repair the stage now removes every signal net's wires and routes them again from the kept guides (fff646e, a301ffa). On the release database of a301ffa at a 5 ps hold margin: 3 cells added, 0 new markers, 60,915 nets wired, hold at FF +0.9 -> +3.0 ps, and routing, parasitics, slack, electrical and equiv passed
+     - ECO trials on the routed designs of 34365cf, f82de2e and a301ffa
    * - slot tags
      - stored in the delay line, never read
      - The read registers kept them out.
@@ -142,6 +142,43 @@ The release run of f58640c met the same stop. Its extracted routed database miss
 The restart's second pass left 943 markers, and its third stopped with DRT-1231 again, on the SI pin of ``u_member1/u_corrupt/u_rule_bank/g_rule[2].mask_low[22]``. We stopped that run there. In all three stops the pin was a scan pin (SE or SI) of a flop, on a net that the repair had not touched.
 
 The repair itself was not needed at sign-off: the flow's extra 5 ps on the memory clock pins is for the repairs before routing, and the ECO stage read it too. Its sessions now set sign-off's 8 ps on those pins (9f0099a), and the routed database of f58640c then needed no repair (``routed: worst setup slack 144.1 ps, worst hold slack 0.9 ps``). Since only the ECO scripts changed, ``make signoff`` of 9f0099a went on in the checkout of that run from its routed database, and every earlier stage was up to date.
+
+ECO trial on the release database of a301ffa
+--------------------------------------------
+
+The ECO stage of a301ffa routes every signal net again from the kept guides after a repair. To see it complete on a real repair, it ran on a copy of the routed database of the release run of a301ffa with a hold margin of 5 ps in place of 0 (``make eco FXI_ECO_HOLD_MARGIN=5 FLOW_THREADS=7`` in a fresh checkout of a301ffa, with ``make -o`` on the copied ``5_route.odb``), then the final stage and ``signoff run --only routing,parasitics,slack,electrical,equiv`` (``build/signoff/eco_trial``, 7 threads). The release itself needed no repair. The stage's own lines:
+
+.. code-block:: text
+
+   routed: worst setup slack 144.1 ps, worst hold slack 0.9 ps
+   repair: hold slack 0.9 ps is below the margin of 5 ps
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   repair: 3 cells added, 0 resized, 0 removed, 0 moved
+   repair: 3 nets routed again, 3 new nets, 0 wired nets removed
+   route route: wires of 60908 signal nets removed, routing from the guides
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   checks: 0 new router markers, 0 left by the routing stage
+   checks: 60915 nets with wires, 60912 before, 3 new, 0 removed
+   after the ECO, slow: worst setup slack 143.5 ps, worst hold slack 19.0 ps
+   after the ECO, fast: worst setup slack 319.4 ps, worst hold slack 3.0 ps
+   after the ECO: 0 setup and 0 hold violations, 0 slew and 0 capacitance violations
+
+Detailed routing from the guides took 2 h 12 min on 7 threads (23.5 GB peak), beside the release run's sign-off runs on 8 threads, and ended with no marker and no DRT-1231. Its first pass left 17,543 markers, as the routing stage's own first pass does (17,350). Setup at SS moved by 0.6 ps, and worst hold at FF rose from +0.9 to +3.0 ps: the repair reached its 5 ps in the resizer's estimate and lost 2 ps in routing, so a margin that must hold after routing needs that much more in the request. The whole trial, from extraction to the GDS, took 2 h 31 min. The cost is one detailed route of the block, which the stage's comment states.
+
+The sign-off subset on the repaired design passed, with worst slack by mode and corner read from its reports (func and shift alike): setup +143.5 ps SS, +282.2 TT, +323.0 FF; hold +19.0 ps SS, +10.6 TT, +3.0 FF.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 206 s
+   PASS  parasitics   3 of 3 items passed, 215 s
+   PASS  electrical   13 of 13 items passed, 215 s
+   PASS  slack        36 of 36 items passed, 217 s
+   PASS  routing      6 of 6 items passed, 609 s
+   SIGNOFF PARTIAL dinajpur_fxi (not signed off): 5 passed; not run: ...
+
+The trial ran only these five groups, not DRC, LVS, power, drop or the bench, and its database is not a release. The project's row for the ECO routing is removed from ``signoff/pending``.
 
 Release run figures
 -------------------

@@ -106,3 +106,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 59,661 (sign-off's placed cells)
      - 8,615
+   * - :doc:`closure` (ECO trial)
+     - a301ffa
+     - ECO stage at a 5 ps hold margin on a copy of the release database, final stage, sign-off of routing, parasitics, slack, electrical and equiv (PARTIAL, 5 passed)
+     - +143.5
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 3 cells added
+     - not counted

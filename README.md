@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.2, commit a301ffa).** One `make signoff` in a clean checkout of a301ffa, 8 threads, ran end to end and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. CI (`.ci/run` with no HOME) passed in a fresh clone of a301ffa. runs/release_1_2.rst has the record, and runs/closure.rst the closure work.
+**Status: signed off (release 1.2, commit a301ffa).** One `make signoff` in a clean checkout of a301ffa, 8 threads, ran end to end and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --record` and `--release` on the same database passed, and CI (`.ci/run` with no HOME) passed in a fresh clone of a301ffa. The ECO stage repaired and routed a real repair once, on a copy of the release database with a 5 ps hold margin, with no marker left (runs/closure.rst). runs/release_1_2.rst has the record, and runs/closure.rst the closure work.
 
 ## Targets against results
 
@@ -76,9 +76,10 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 ## Open items
 
-The first is a row of `signoff/pending`, with its figure.
+There is no `signoff/pending`: nothing that sign-off judges is open. These remain:
 
-- The ECO stage's repair branch (flow/eco_repair.tcl) has not yet been seen to complete on a real repair. Routing only the changed nets never completed on this block: on the routed design of f82de2e (112 hold buffers for 34 endpoints) the router left 913 and then 698 markers and stopped with DRT-1231, and in the release run of f58640c (one hold buffer) it stopped with DRT-1231 on scan pins of nets that the repair had not touched. The branch now removes the wires of every signal net after a repair and routes them again from the kept guides (fff646e, a301ffa), as long as the routing stage. Release 1.2 needed no repair. runs/closure.rst has the trials.
+- The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database), since every signal net is routed again; routing only the changed nets stopped with DRT-1231 in three trials. The trial's repair reached its 5 ps hold margin in the resizer's estimate and kept +3.0 ps after routing.
+
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
 - No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
