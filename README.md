@@ -70,7 +70,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's SDC and the scan capture SDC |
 | `flow/` | ORFS configuration and the project's hooks and stages: outline, pins, macros, power grid, scan swap and stitch, clock tree, capture hold, ECO, views, final checks |
 | `scripts/` | the project's own checks: floorplan, clock tree, capture hold, scan shift, four-state simulation, power sources |
-| `signoff/` | sign-off configuration, locked limits, generated power sources, pending list |
+| `signoff/` | sign-off configuration, locked limits, generated power sources |
 | `doc/` | specification, interface, design review, test, views and integration notes |
 | `runs/` | table of runs, run records, the release record and the release run's report excerpts |
 
