@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.2, commit a301ffa).** One `make signoff` in a clean checkout of a301ffa, 8 threads, ran end to end and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --record` and `--release` on the same database passed, and CI (`.ci/run` with no HOME) passed in a fresh clone of a301ffa. The ECO stage repaired and routed a real repair once, on a copy of the release database with a 5 ps hold margin, with no marker left (runs/closure.rst). runs/release_1_2.rst has the record, and runs/closure.rst the closure work.
+**Status: signed off (release 1.2, commit a301ffa).** One `make signoff` in a clean checkout of a301ffa, 8 threads, ran end to end and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --record` and `--release` on the same database passed, and CI (`.ci/run` with no HOME) passed in fresh clones of a301ffa and of 9f302f9, whose later commits changed only documents and records (26 min 16 s on 8 threads). The ECO stage repaired and routed a real repair once, on a copy of the release database with a 5 ps hold margin, with no marker left (runs/closure.rst). runs/release_1_2.rst has the record, and runs/closure.rst the closure work.
 
 ## Targets against results
 
