@@ -153,3 +153,43 @@ One fault was found in the RTL of the freeze candidate. Its fix adds logic behin
      - medium
      - A slot check behind the delay line, in a register stage of its own off the data path, counts the sent entries that break the slot order in SLOT_BREAKS (Dinajpur-FXI specification, Data path, Slot check).
      - runs ``workload`` (no break in steady traffic) and ``delay`` (breaks after the DELAY decreases, at most one for each), ``registers`` (reset value, read only)
+
+Found in verification after release 1.2
+---------------------------------------
+
+Four mutants survived the bench of release 1.2. Working out tests for them showed gaps in the specification, which are closed as follows. None of them changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - The specification gives no range for PLL_DIV. The bench wrote 12, which runs the core at 784 ps, faster than the 941 ps that the block is timed for.
+     - medium
+     - PLL_DIV 1 to 10 is supported, 10 being the timed clock. The bench writes 8 and 1.
+     - runs ``lock_dip`` (PLL_DIV 8) and ``low_divider`` (PLL_DIV 1)
+   * - DR-24
+     - A management reset returns PLL_DIV to 10, so at any other divider it also relocks the PLL and resets the core domain, while the interface said that a cut core access completes in the core.
+     - medium
+     - The interface gives the outcome for a management reset at another divider: the access is not acknowledged and the core registers return to their reset values.
+     - run ``low_divider`` (a minimum management reset in each mgmt cycle of a core write and read at PLL_DIV 1)
+   * - DR-25
+     - At PLL_DIV 1 a management register read straight after a core access was answered after 10 cycles, against the 3 that the interface gives, because the bridge waits until the core has seen the last request fall.
+     - low
+     - The interface states that wait, up to 3 core cycles and 3 management cycles from the last answer.
+     - run ``low_divider``, with the bench's allowance for that wait
+   * - DR-26
+     - ``reg_rdata`` is defined only with ``reg_ack``, so a fault that loads the returned data in a ``reg_err`` cycle passes every run.
+     - low
+     - The interface states that a mapped register's ``reg_err`` for a core that was not ready leaves ``reg_rdata`` unchanged.
+     - the register port monitor in every run, which the cuts of ``core_reset``, ``lock_dip``, ``core_reset_phase`` and ``low_divider`` reach
+   * - DR-27
+     - Only a management reset shorter than its minimum brings an acknowledge with the old sequence tag, and the interface did not say what such a reset does, so no run reached the bridge's retry path or its tag check.
+     - low
+     - The interface gives the outcome of a short management reset as an error of the master: the next access is answered once with its own data.
+     - run ``low_divider`` (management resets of one cycle in each mgmt cycle of a core write and read)

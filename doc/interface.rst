@@ -170,7 +170,9 @@ Port timing
 Register port
 -------------
 
-The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all four until it sees ``reg_ack`` or ``reg_err`` high for one cycle. It then lowers ``reg_req`` for at least one cycle before the next request. ``reg_rdata`` is valid in the ``reg_ack`` cycle of a read. Management registers answer in at most 3 cycles. Core registers answer in about 10 management cycles, and a table access can take a few core cycles more.
+The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all four until it sees ``reg_ack`` or ``reg_err`` high for one cycle. It then lowers ``reg_req`` for at least one cycle before the next request. ``reg_rdata`` is valid in the ``reg_ack`` cycle of a read. An access to a mapped register that ends with ``reg_err``, because the core domain was in reset or the PLL unlocked, leaves ``reg_rdata`` as it was in the cycle before. After any other ``reg_err`` its value is undefined.
+
+Management registers answer in at most 3 cycles. Core registers answer in about 10 management cycles at ``PLL_DIV`` 10, and a table access can take a few core cycles more. After a core access the port takes the next request only when the core has seen the last one fall, which takes up to 3 core cycles and 3 management cycles from the answer. A master that waits less sees that time added to the next answer, up to 11 management cycles at ``PLL_DIV`` 1.
 
 The management reset takes effect at the second ``mgmt_clk`` edge after ``mgmt_rst_n`` falls and ends at the second edge after it rises. In between the port answers nothing. A request that is high when the reset ends is accepted at the next edge, so the first access after a reset is answered up to 5 cycles after ``mgmt_rst_n`` rises. Every access ends with exactly one of ``reg_ack`` and ``reg_err``.
 
@@ -201,7 +203,7 @@ Management registers
      - PLL_DIV
      - RW
      - 10
-     - [4:0] PLL feedback divider
+     - [4:0] PLL feedback divider, 1 to 10
    * - 0x0002
      - PLL_STATUS
      - RO
@@ -349,6 +351,8 @@ Member ``m`` occupies 0x2000 + 0x1000 m to 0x2FFF + 0x1000 m. Offsets:
      - none
      - [27:0] substitute calendar entry ``e``, 0 to 63
 
+The core clock is ``PLL_DIV`` times the reference, so 10 gives the 941 ps that the block is built and timed for, and 1 to 9 give slower core clocks down to 9.41 ns (106.25 MHz) for bring-up and test. Every function and every outcome below holds from 1 to 10. The register takes any 5-bit value, but 0 stops the PLL, and values above 10 run the core faster than its timing.
+
 SLOT_BREAKS is cleared by the core reset only. It stays at 0 in traffic, through frame lock and its loss, SPACING writes and DELAY increases. A DELAY write that drops entries adds at most 1. The rule is in the Dinajpur-FXI specification (Data path, Slot check).
 
 Rule ``r`` runs from 0 to ``RULES_PER_MEMBER - 1``. Offsets 0x105 to 0x107 of each rule are unmapped. The tables are memories, so their contents after power-up are undefined and a reset does not clear them.
@@ -381,7 +385,13 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - ``reg_err``, and nothing is written.
    * - core domain enters reset while a core access is in flight
      - ``reg_err``, or ``reg_ack`` with the correct data when the access had completed in the core before the reset was seen. A write may or may not have reached the core before the reset cleared it.
-   * - management reset while a core access is in flight
+   * - management reset while a core access is in flight, with ``PLL_DIV`` at 10
      - the access completes in the core with its own address and data, and is not acknowledged.
+   * - management reset while a core access is in flight, with ``PLL_DIV`` at another value
+     - the reset also returns ``PLL_DIV`` to 10, so the PLL relocks and the core domain is reset as after a divider write. The access is not acknowledged, and the core registers return to their reset values.
+   * - management reset shorter than its minimum, with ``PLL_DIV`` at 10
+     - an error of the master, with a defined outcome. Once its synchronizer sees the reset, the management side is reset for at least one cycle, and the cut access completes in the core as after a reset of minimum length. Its acknowledge may still be on its way when the next core request is raised, so the next request may meet it, and is then withdrawn and raised again. The next access is answered once, with its own data.
+   * - management reset shorter than its minimum, with ``PLL_DIV`` at another value
+     - as with a reset of minimum length at that divider. A core access raised as the reset ends may end with ``reg_err``.
    * - PLL_DIV written with a new value
      - the PLL loses lock, the core domain is held in reset until 16 core cycles after lock returns.

@@ -167,7 +167,7 @@ Register path
 
 ``fxi_mgmt_regs`` holds the management registers on ``mgmt_clk``. ``fxi_reg_bridge`` carries every other access to the core domain through a four-phase request and acknowledge handshake with two-flop synchronizers. The held address, write flag and write data are stable from the request until the acknowledge returns, so they cross without synchronizers. ``fxi_core_regs`` decodes the core registers and reaches the members over a pipelined bus.
 
-The management side copies a core request from the port into the held address, write flag and write data, toggles a one-bit sequence tag held with them, and raises the request. It does so only while its acknowledge synchronizer reads low and the core domain is ready. The core side accepts the request only when it has seen the request low since its own reset and since its last accept. It copies the held words and the tag, runs the access, and loads read data, error flag and tag into its response register. It raises the acknowledge only if the request stayed high since the accept, and holds it until the request falls. The management side takes an acknowledge only when the returned tag equals the tag of its open request, answers with ``reg_ack`` or ``reg_err``, lowers the request and waits for the acknowledge to fall. An acknowledge with the other tag belongs to a request cut off by a management reset, so the management side lowers its request, waits for the acknowledge to fall and raises the same request again. The tag is cleared only while the management side is idle and sees the core domain in reset, because no acknowledge can then be outstanding.
+The management side copies a core request from the port into the held address, write flag and write data, toggles a one-bit sequence tag held with them, and raises the request. It does so only while its acknowledge synchronizer reads low and the core domain is ready. The core side accepts the request only when it has seen the request low since its own reset and since its last accept. It copies the held words and the tag, runs the access, and loads read data, error flag and tag into its response register. It raises the acknowledge only if the request stayed high since the accept, and holds it until the request falls. The management side takes an acknowledge only when the returned tag equals the tag of its open request, answers with ``reg_ack`` or ``reg_err``, lowers the request and waits for the acknowledge to fall. An acknowledge with the other tag belongs to a request cut off by a management reset, so the management side lowers its request, waits for the acknowledge to fall and raises the same request again. Only a management reset shorter than its minimum leads there. The acknowledge synchronizer lags the core by two management cycles, so a reset of one cycle can end before it shows the acknowledge of the cut request, and the next request is then taken while that acknowledge is high. A reset of minimum length outlasts the lag, and the next request waits until the acknowledge has fallen. The tag is cleared only while the management side is idle and sees the core domain in reset, because no acknowledge can then be outstanding.
 
 - The bridge's held address, write flag and write data have no reset. Only its request and state flops are reset, so an access in flight at a management reset completes in the core with its own address and data, and is not acknowledged.
 - The core side accepts a request only after it has seen the request low since its own reset.
@@ -197,7 +197,7 @@ The core reset is asserted while ``core_rst_n`` is low or the synchronized PLL l
 At power-up the PLL gives no core clock until it first locks, so ``core_rst_n`` must stay low for at least 4 core cycles after the first lock. Each reset takes effect two edges of its clock after its input falls, and ends two edges after the input rises, because of its synchronizer.
 
 - Core reset alone. Received blocks are dropped, ``tx_valid`` is low, the rules, delays and counters return to their reset values, and management accesses to the core end with ``reg_err``. Management registers, including PLL_DIV, keep their values.
-- Management reset alone. The management registers return to reset values (PLL_DIV to 10), ``reg_ack`` and ``reg_err`` stay low, and the data path runs on. A core access in flight completes in the core.
+- Management reset alone. The management registers return to reset values (PLL_DIV to 10), ``reg_ack`` and ``reg_err`` stay low, and the data path runs on. A core access in flight completes in the core. With PLL_DIV at another value the reset changes the divider, so the PLL relocks and the core domain is reset as after a divider write.
 - Both together. Each domain behaves as alone, and no access is acknowledged.
 
 Every clock gate (``fxi_clock_gate``) is enabled while its domain's reset is asserted, so the synchronous reset reaches every gated flop.
@@ -206,6 +206,8 @@ Clocking
 --------
 
 ``u_pll/CLK_CORE`` is the core clock root (941 ps). It drives a trunk to the die centre, where ``u_core_clk_mux`` selects ``test_clk`` in shift mode, and an H-tree then feeds the member bands. The regfile and table clock pins hang on the register tree. ``mgmt_clk`` has a small tree in the south strip through ``u_mgmt_clk_mux``. In shift mode both domains run on ``test_clk``. ``u_pll/CLK_FWD`` drives ``fwd_clk_ana`` through a buffer above the PLL ring and ``fwd_clk_pcs`` along the south edge.
+
+The core clock is the 106.25 MHz reference multiplied by PLL_DIV. The block is built and timed at PLL_DIV 10 (941 ps), and it works at every divider from 1 to 10. At 1 and 2 the core clock is slower than ``mgmt_clk``, which the bridge allows, because every crossing is a four-phase handshake or a level held until one. The core copies the held words within 3 core cycles of the request. At PLL_DIV 10 that is 2.8 ns, less than the 4 ns after which a management reset can act at the earliest. At every other divider a management reset also resets the core domain, so a copy that comes late changes nothing. Values above 10 run the core faster than its timing, and 0 stops the PLL.
 
 The insertion delay limit is 350 ps from CLK_CORE at the slow corner, with skew at most 80 ps. We build for 330 ps and 60 ps.
 
