@@ -76,7 +76,8 @@
       "+test=lock_dip",
       "+test=registers",
       "+test=core_reset_phase",
-      "+test=mgmt_reset_phase"
+      "+test=mgmt_reset_phase",
+      "+test=low_divider"
     ]
   },
   "spec": "doc/spec.rst",

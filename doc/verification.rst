@@ -43,14 +43,14 @@ Resets follow the specification: after a reset is asserted the output may finish
 Register port
 ~~~~~~~~~~~~~
 
-A monitor on every ``mgmt_clk`` cycle checks that ``reg_ack`` and ``reg_err`` never rise together, that each access gets exactly one of them, that none comes without an open access, and that the port is quiet while ``mgmt_rst_n`` is low once the reset has acted. Management registers must answer within three cycles, or five for a request in the first cycle after the management reset, whose two synchronizer stages come first. The bench counts every ``reg_err`` and compares the count with BRIDGE_STATUS. Every read is compared with the model, including the unused bits, which must read zero.
+A monitor on every ``mgmt_clk`` cycle checks that ``reg_ack`` and ``reg_err`` never rise together, that each access gets exactly one of them, that none comes without an open access, and that the port is quiet while ``mgmt_rst_n`` is low once the reset has acted. In a ``reg_err`` cycle of a mapped register, ``reg_rdata`` must equal its value in the cycle before. Management registers must answer within three cycles, or five for a request in the first cycle after the management reset, whose two synchronizer stages come first. After a core access the bench adds the time in which the core sees the request fall, 3 core cycles and 3 mgmt cycles from the answer, which matters only at low dividers. The bench counts every ``reg_err`` and compares the count with BRIDGE_STATUS. Every read is compared with the model, including the unused bits, which must read zero.
 
 Runs
 ----
 
 The runs are selected by ``+test=NAME``. Each starts with both resets asserted at power-up, the core reset until the PLL clock has run six cycles, and the management reset for its minimum of four cycles. An access follows in the first cycle after each reset ends. ``test_clk`` toggles at 10 ns in every run with ``test_mode`` low, and ``ref_clk`` uses the ``+period_ns`` value.
 
-The core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``mgmt_clk`` edge that takes a request falls in one of four quarters of the core clock period, and the quarter advances by one with each mgmt cycle. The two phase runs wait for a chosen quarter before each transfer, so that every reset offset is tried against the core clock in more than one phase.
+At PLL_DIV 10 the core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``mgmt_clk`` edge that takes a request falls in one of four quarters of the core clock period, and the quarter advances by one with each mgmt cycle. The two phase runs wait for a chosen quarter before each transfer, so that every reset offset is tried against the core clock in more than one phase. The ``low_divider`` run does the same at PLL_DIV 1, where the quarter moves by 0.42 of a core period with each mgmt cycle.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ The core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``mgmt_clk`` edge
      - frame lock at the reset spacing (163,688 blocks per frame at full rate) and at spacings 2 and 3, with the overhead on lane 0 and on lane 1; no lock before the confirming block; a false pattern before the first frame; a SPACING write drops the lock without a lock loss
      - DR-01
    * - ``multiframe``
-     - traffic from frame 20 with rules for frames 3 and 23: no tag, rule, timestamp or table write before multiframe lock; a flipped OMF, one missed frame, two missed frames and a slip of three blocks, with LOCK_LOSSES; the decoded table keeps its old calendar across a core reset until the new multiframe lock
+     - traffic from frame 20 with rules for frames 3 and 23: no tag, rule, timestamp or table write before multiframe lock; a flipped OMF, one missed frame, two missed frames and a slip of three blocks on member 2, and two missed frames on member 0, with LOCK_LOSSES; the decoded table keeps its old calendar across a core reset until the new multiframe lock
      - DR-02
    * - ``rules``
      - input CRC errors with and without a rule on the same frame; bad-CRC rules on blocks 0, 1 and 2; a bad-CRC rule on block 3; rule bits over the CRC field; substitute calendar in frames 1, 6, 20 and 31 with rules above and below it; the substitute flag dropped on other blocks; every rule on one block with random masks; rule and table words changed in traffic; then, on every member and in every rule, a substitute rule of its own frame with the table read in traffic, and five draws of overlapping rules on management channel blocks in which every rule decides every payload bit once
@@ -80,7 +80,7 @@ The core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``mgmt_clk`` edge
      - a management reset alone in mid-traffic, with the data path checked throughout; a minimum management reset in each mgmt cycle of a core write and read, with the cut write landing in the core and a request in the first cycle after the reset; both resets of minimum length together in each cycle
      - DR-11, management and joint reset cases
    * - ``lock_dip``
-     - a one-cycle PLL lock dip in mid-traffic and in each core cycle of a register read and write and of table accesses, each giving a full core reset; a read returns correct data or ``reg_err``; PLL_DIV written to 12 and restored to 10 by a management reset, with the core clock period checked
+     - a one-cycle PLL lock dip in mid-traffic and in each core cycle of a register read and write and of table accesses, each giving a full core reset; a read returns correct data or ``reg_err``; PLL_DIV written to 8 and restored to 10 by a management reset, with the core clock period checked
      - DR-10
    * - ``registers``
      - reset values of every register of every member and rule (SLOT_BREAKS included), write and read-back patterns, SPACING clamping, the substitute flag, read-only writes ignored, unmapped addresses and rules beyond RULE_COUNT ending with ``reg_err``, both tables, then traffic at the reset settings and after lock
@@ -91,6 +91,9 @@ The core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``mgmt_clk`` edge
    * - ``mgmt_reset_phase``
      - from a random state in mid-traffic, a minimum management reset with a SCRATCH read in the first cycle after it and the core registers unchanged; a minimum management reset in each mgmt cycle of a core write and of a core read and their release, from every quarter, in which a write taken before the reset acts lands in the core; requests raised 1 to 4 cycles into a management reset and held through it, which are taken after it
      - DR-11, management reset cases
+   * - ``low_divider``
+     - from a random state, PLL_DIV 1 (9.41 ns) with the period checked and traffic with rules and delays; the core reset sweep of ``core_reset_phase`` over 24 core cycles; a minimum management reset in each of 16 mgmt cycles of a core write and read, each followed by the relock at 10, reset values and a return to 1; then, as an error case, management resets of one cycle in mgmt cycles 1 to 8 of a core access at PLL_DIV 1 and in each of 12 mgmt cycles of a core write and read at PLL_DIV 10, each with a read of another core register raised as the reset ends, which must be answered once with its own data; traffic again at 10
+     - DR-23 to DR-27
 
 The workload prints these figures:
 
@@ -111,7 +114,33 @@ The workload prints these figures:
 Gate-level simulation
 ---------------------
 
-Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. On the netlists of the routed design of commit 34365cf every run passed from all four starts, with the bench as it stood before the slot check. That RTL has no SLOT_BREAKS register, so the present bench needs the netlists of the present RTL, which have not been simulated yet.
+Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database, since the RTL has not changed (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of the release run).
+
+Mutants
+-------
+
+The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw (the run above). Each survivor of release 1.2 is answered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - answer
+   * - 6 (all)
+     - ``fxi_reg_bridge``, the retry state raises ``request`` to 0 instead of 1
+     - caught by ``low_divider``. A management reset of one cycle in the first mgmt cycle of a core access at PLL_DIV 10 ends before the acknowledge synchronizer shows the cut access's acknowledge, so the next read is taken and meets that acknowledge with the old tag. The mutant never raises the request again, and the read is not answered.
+   * - 92 (control)
+     - ``fxi_framer`` of member 0, ``lock_loss`` stuck at 0
+     - caught by ``multiframe``. Two missed frames on member 0 must give LOCK_LOSSES 1.
+   * - 93 (control)
+     - ``fxi_reg_bridge``, ``core_ready`` stuck at 1 in the request state in the logic of ``reg_rdata``
+     - caught by ``core_reset``, ``lock_dip``, ``core_reset_phase`` and ``low_divider``, through the rule that a ``reg_err`` for a core that was not ready leaves ``reg_rdata`` unchanged. When an acknowledge and the core's reset reach the management side in the same cycle, the access ends with ``reg_err`` and the mutant loads the returned data.
+   * - 101 (control)
+     - ``fxi_delay_line``, ``fill`` resets to 8 instead of 0
+     - equivalent, as argued below. It survives the present bench too.
+
+Mutant 101 changes no output under any inputs. ``fill`` reaches nothing but ``fill_reached`` (``fill >= delay``), which in turn reaches only ``fill`` and ``send``, and both of those are loaded with constants while ``rst`` is high. ``delay`` comes from ``fxi_member_regs`` on the same ``rst`` and resets to 0. A write reaches it only through the member bus request register, which is also reset, so ``delay`` is still 0 in the first cycle after reset. In that cycle ``fill_reached`` is 1 whether ``fill`` is 0 or 8, and the edge that ends it loads ``fill`` with ``delay`` and ``send`` with ``write_next`` in both. From then on the two states are equal. Sign-off's proof cuts the instances, so it takes ``delay`` as a free input and cannot decide the mutant.
 
 Not checked
 -----------
@@ -119,14 +148,16 @@ Not checked
 - ``tx_data`` in a cycle with both valids low, which the specification leaves undefined.
 - ``scan_out`` and shift mode, which the scan simulation covers.
 - The contents of the tables before they are written.
+- PLL_DIV 2 to 7 and 9. The runs use 10, 8 and 1.
+- At PLL_DIV 1, the joint reset sweep and the requests held through a management reset. At any divider but 10 a management reset also resets the core domain, so both reduce to the management reset cuts that ``low_divider`` makes.
 
 Rules are placed four to a member at a time, so that every run works with any RULES_PER_MEMBER from 4 to 12. The fold and the substitute path are built per payload bit, per rule and per member, so the rules run covers each member and rule with random masks over all 64 bits.
 
 Known misses
 ------------
 
-These faults pass every run, and they stay listed until a run catches them.
+This fault passes every run, and it stays listed.
 
-- The bridge's retry path (an acknowledge with the other sequence tag) is never reached. Only a management reset shorter than its minimum length can cut a request so that its acknowledge returns to the next one, and the bench keeps every reset at or above the minimum.
-- A fault that clears the held address, write flag and write data at a management reset is not caught. At the bench's clock ratio the core copies the held words within three core cycles (2.8 ns) of the request, and a management reset can clear them one mgmt cycle (4 ns) after it at the earliest. Only a core period above about 1.33 ns, a third of the mgmt period, would expose it.
-- A fault that drops the tag check on the returned acknowledge is not caught, for the same reason as the retry path.
+- A fault that clears the held address, write flag and write data at a management reset. No stimulus at the ports can tell it from the design. At PLL_DIV 10 the core copies the held words within 3 core cycles (2.8 ns) of the request, and a management reset acts 4 ns after it at the earliest, even one shorter than its minimum. At every other divider the same reset returns PLL_DIV to 10, and the relock resets the core domain, which returns every core register to its reset value whether the cut access completed or not. Only a table write outlasts that reset, and the interface lets a write cut by a core reset land or not. A build with this fault, made by hand outside the mutants check, passed ``mgmt_reset``, ``core_reset``, ``lock_dip``, ``registers``, ``core_reset_phase``, ``mgmt_reset_phase`` and ``low_divider``.
+
+The bridge's retry path and its tag check were listed here until release 1.2. The management resets of one cycle in ``low_divider`` now reach both: a build that drops the tag check fails that run by answering the next read with the response of the cut one.
