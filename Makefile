@@ -6,18 +6,69 @@ THREADS ?= 8
 
 include flow/Makefile.inc
 
-.PHONY: ci test bench mutants early check-scan check-xcheck check-negative signoff
+.PHONY: ci test ci-function ci-flow bench mutants early check-scan check-xcheck check-negative signoff
 
 # TESTS
-# The test command of the repository: what CI runs on every landing.
+# The test command of the repository: what CI runs on every landing. The
+# function checks and the flow run side by side, each into its own log, which
+# is printed when that side ends.
+CI_LOGS := build/ci
+
+# The trap stops both sides on an interrupt, which background jobs ignore.
 ci test:
+	@start=$$(date +%s); \
+	mkdir -p $(CI_LOGS); \
+	$(MAKE) ci-function > $(CI_LOGS)/function.log 2>&1 & \
+	function=$$!; \
+	$(MAKE) ci-flow > $(CI_LOGS)/flow.log 2>&1 & \
+	flow=$$!; \
+	trap 'kill $$function $$flow 2>/dev/null; exit 1' INT TERM; \
+	failed=""; \
+	report() { \
+	  cat $(CI_LOGS)/$$1.log; \
+	  echo "ci: the $$1 side ended with status $$2 after $$(( $$(date +%s) - start )) s"; \
+	  [ $$2 -eq 0 ] || failed="$$failed $$1"; \
+	}; \
+	wait -n -p ended $$function $$flow; \
+	status=$$?; \
+	if [ "$$ended" = "$$function" ]; then \
+	  report function $$status; \
+	  wait $$flow; \
+	  report flow $$?; \
+	elif [ "$$ended" = "$$flow" ]; then \
+	  report flow $$status; \
+	  wait $$function; \
+	  report function $$?; \
+	else \
+	  kill $$function $$flow 2>/dev/null; \
+	  echo "ci: wait returned $$status without a side"; \
+	  exit 1; \
+	fi; \
+	for side in $$failed; do \
+	  echo "ci: the $$side side failed, see $(CI_LOGS)/$$side.log"; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	[ -z "$$failed" ]
+
+ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
-	$(MAKE) flow-ci
-	signoff run $(CONFIG) --early build/flow/results/asap7/dinajpur_fxi/base/3_place.odb -j $(THREADS) --out build/signoff/ci-early
-	$(MAKE) flow-check-negative
-	$(MAKE) check-power-sources
 	$(MAKE) check-xcheck
 	tests/cases/xcheck/unreset_tx_valid.sh
+
+# The early sign-off runs beside the checks on the placed database.
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) place || exit 1; \
+	signoff run $(CONFIG) --early build/flow/results/asap7/dinajpur_fxi/base/3_place.odb -j $(FLOW_THREADS) \
+	  --out build/signoff/ci-early > $(CI_LOGS)/early.log 2>&1 & \
+	early=$$!; \
+	status=0; \
+	$(MAKE) flow-ci-checks || status=1; \
+	$(MAKE) check-power-sources || status=1; \
+	wait $$early || { status=1; echo "ci: the early sign-off failed"; }; \
+	cat $(CI_LOGS)/early.log; \
+	echo "flow-ci: synthesis to the checks took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
