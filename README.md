@@ -27,6 +27,8 @@ Figures from the release run of a301ffa, unless noted; its routed database is th
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (4 survivors listed in the run) | `signoff run`, mutants |
 | placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,661 placed (sign-off's count) | `signoff run`, size and placement |
 | outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2 | `signoff run`, goals; outline report |
+| aspect ratio | 1.6 | 1.600 | `make check-final`, floorplan check |
+| utilization | 56% at placement | 56.3% on the placed database (CI of 9f302f9, same RTL and flow); 59.1% on the final database | `make ci`, floorplan check; `make check-final`, floorplan check |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean | `signoff run`, drc and lvs |
 | static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.52%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
@@ -48,7 +50,7 @@ The project needs these installed tools: `signoff` (the sign-off command: only i
 make ci
 ```
 
-It runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint, placement and supply checks, `signoff run --early` on the placed database, the floorplan check and its bad-input case, the power source check and its bad-input case, and the four-state simulation with its bad-input case. `.ci/run` calls it.
+It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case. The flow side runs the flow through global placement on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check and its bad-input case, and the power source check and its bad-input case. `.ci/run` calls it.
 
 ## Sign-off
 
@@ -80,6 +82,7 @@ There is no `signoff/pending`: nothing that sign-off judges is open. These remai
 
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database), since every signal net is routed again; routing only the changed nets stopped with DRT-1231 in three trials. The trial's repair reached its 5 ps hold margin in the resizer's estimate and kept +3.0 ps after routing.
 
-- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF (down to -70 ps at FF on the routed design of 34365cf), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows; doc/integration.rst says what the neighbour needs.
-- No bench run reaches the bridge's retry path, which needs a management reset shorter than its minimum. A fault that clears the held request words at a management reset, or one that drops the tag check, passes every run at the bench's clock ratio.
+- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 16.8 ps at TT and 57.2 ps at FF at `tx_data[499]` in the boundary check of the release run of a301ffa, because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs (its tables are from the routed design of 34365cf, with -70.0 ps at FF).
+- A fault that clears the bridge's held request words at a management reset passes every run, and no stimulus at the ports can tell it from the design (doc/verification.rst, Known misses).
+- Mutant 101 of the mutants check survives. It is equivalent, as doc/verification.rst (Mutants) argues from the RTL, but sign-off's proof cannot decide it.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
