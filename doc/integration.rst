@@ -8,10 +8,11 @@ analyzer neighbours. The top connects the pins, supplies the bumps, times the
 core interface against the forwarded clocks and drives the resets and the
 scan ports. The views come from ``make views`` (Views, Hand-off views).
 
-Unless a section says otherwise, every figure comes from the routed database
-of commit 34365cf (the first full pass), timed one corner at a time with its
-extracted SPEF. The block is not signed off yet, and the open items that
-touch the top are listed at the end.
+Every figure is timed one corner at a time with the extracted SPEF of a
+routed database. The forwarded clock and boundary tables come from the release
+run of commit 5410f34 (release 1.3), and unless a section says otherwise the
+other figures come from the routed database of commit 34365cf (the first full
+pass). The open items that touch the top are listed at the end.
 
 Outline
 -------
@@ -301,7 +302,7 @@ through a BUFx12f and two repeaters along the south strip to the west edge.
 Both carry the PLL's 10 ps period jitter, and in the PLL model they stay low
 until the first lock.
 
-.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, routed database of commit 34365cf
+.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit 5410f34
    :header-rows: 1
 
    * - corner
@@ -311,27 +312,27 @@ until the first lock.
      - from the core register mean (ps)
      - fwd_clk_pcs after fwd_clk_ana (ps)
    * - SS
-     - 296.8 to 305.0
-     - +77.7
+     - 300.3 to 308.9
+     - +65.0
      - 254.4 to 256.7
-     - +32.4
-     - 45.3
+     - +15.9
+     - 49.1
    * - TT
-     - 284.5 to 291.0
-     - +114.1
+     - 287.8 to 294.7
+     - +105.3
      - 250.3 to 252.1
-     - +77.5
-     - 36.5
+     - +65.2
+     - 40.1
    * - FF
-     - 278.1 to 283.7
-     - +133.7
+     - 281.3 to 287.3
+     - +127.4
      - 248.1 to 249.7
-     - +101.8
-     - 32.0
+     - +92.0
+     - 35.4
 
 The offset of CLK_FWD is fixed while the core tree speeds up, so both
 forwarded clocks move later against the core registers from SS to FF, by
-about 56 ps for fwd_clk_pcs and 69 ps for fwd_clk_ana. These figures rest on
+about 62 ps for fwd_clk_pcs and 76 ps for fwd_clk_ana. These figures rest on
 the PLL view and count as estimates.
 
 Core interface timing
@@ -359,7 +360,7 @@ what is left for the top's wires and the neighbour's own clock tree and
 registers, from the forwarded clock edge at the block pin, before the top's
 uncertainty.
 
-.. list-table:: Room at the block pins (ps), boundary check of the routed database of commit 34365cf
+.. list-table:: Room at the block pins (ps), boundary check of the release run of commit 5410f34
    :header-rows: 1
 
    * - corner
@@ -369,31 +370,31 @@ uncertainty.
      - transmit hold
      - ``core_rst_n``, source to pin
    * - SS
-     - 673.0
-     - 152.7
-     - 809.3
-     - 36.4
-     - 878.0
+     - 673.4
+     - 136.9
+     - 790.1
+     - 54.8
+     - 885.4
    * - TT
-     - 702.1
-     - 157.2
-     - 906.4
-     - -31.7
-     - 897.5
+     - 704.3
+     - 148.0
+     - 890.7
+     - -16.8
+     - 903.2
    * - FF
-     - 713.8
-     - 159.9
-     - 960.3
-     - -70.0
-     - 907.1
+     - 717.4
+     - 154.8
+     - 947.4
+     - -57.2
+     - 911.9
 
 A PCS that launches on fwd_clk_pcs must bring its data to every rx pin within
-673.0 ps of the edge at the block pin at SS, and no earlier than 152.7 ps
+673.4 ps of the edge at the block pin at SS, and no earlier than 136.9 ps
 before that edge. An analyzer that captures on the next rising edge of fwd_clk_ana has
-809.3 ps of setup room at SS, but at TT and FF the transmit data changes
-before the fwd_clk_ana edge at the pin (by up to 70.0 ps at FF, on
-``tx_data[82]``). Its data wire must then be longer than its clock path by
-at least 70.0 ps plus its own hold time at FF.
+790.1 ps of setup room at SS, but at TT and FF the transmit data changes
+before the fwd_clk_ana edge at the pin (by up to 57.2 ps at FF, on
+``tx_data[499]``). Its data wire must then be longer than its clock path by
+at least 57.2 ps plus its own hold time at FF.
 
 The windows are the routed design's and will move with each release. The
 contract stays the specification's budgets (Dinajpur-FXI interface, Port
@@ -516,11 +517,11 @@ What the top must not assume
 - That a model or a boundary SDC of one corner serves another. Each is
   written and checked in a session of its own corner.
 - That the forwarded clocks are aligned with the core clock or with each
-  other. fwd_clk_ana is 32.4 ps to 101.8 ps after the core register mean and
-  fwd_clk_pcs 77.7 ps to 133.7 ps, and fwd_clk_pcs lags fwd_clk_ana by
-  32.0 ps to 45.3 ps.
+  other. fwd_clk_ana is 15.9 ps to 92.0 ps after the core register mean and
+  fwd_clk_pcs 65.0 ps to 127.4 ps, and fwd_clk_pcs lags fwd_clk_ana by
+  35.4 ps to 49.1 ps.
 - That ``tx_*`` change after the fwd_clk_ana edge. At TT and FF they change
-  up to 70.0 ps before it.
+  up to 16.8 ps and 57.2 ps before it.
 - That the windows are a budget. They show the margin of this routed
   database, which a later release may use. The budgets are the
   specification's.

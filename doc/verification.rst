@@ -114,12 +114,12 @@ The workload prints these figures:
 Gate-level simulation
 ---------------------
 
-Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database, since the RTL has not changed (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of the release run).
+Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same.
 
 Mutants
 -------
 
-The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw (the run above). Each survivor of release 1.2 is answered as follows.
+The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. Each survivor of release 1.2 is answered as follows.
 
 .. list-table::
    :header-rows: 1

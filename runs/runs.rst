@@ -116,3 +116,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 3 cells added
      - not counted
+   * - :doc:`release_1_3`
+     - 5410f34
+     - GDS, full sign-off (PASS), one uninterrupted ``make signoff`` in a clean checkout with the twelve-run bench; routed database equal to that of releases 1.1 and 1.2
+     - +144.1
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 59,661 (sign-off's placed cells)
+     - 8,615

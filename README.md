@@ -4,11 +4,11 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.2, commit a301ffa).** One `make signoff` in a clean checkout of a301ffa, 8 threads, ran end to end and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --record` and `--release` on the same database passed, and CI (`.ci/run` with no HOME) passed in fresh clones of a301ffa and of 9f302f9, whose later commits changed only documents and records (26 min 16 s on 8 threads). The ECO stage repaired and routed a real repair once, on a copy of the release database with a 5 ps hold margin, with no marker left (runs/closure.rst). runs/release_1_2.rst has the record, and runs/closure.rst the closure work.
+**Status: signed off (release 1.3, commit 5410f34).** One `make signoff` in a clean checkout of 5410f34, 8 threads, ran end to end in 3 h 41 min and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation of all 12 bench runs on both netlists, mutants, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --release` on the same database passed. CI (`.ci/run` with no HOME) passed in a fresh clone of 5410f34 in 17 min 2 s on 8 threads. Release 1.3 adds verification only: its routed database is that of releases 1.1 and 1.2, so the figures are too. runs/release_1_3.rst has the record, with the mutants before and after, and runs/closure.rst the closure work, including one ECO repair routed on a copy of the release database.
 
 ## Targets against results
 
-Figures from the release run of a301ffa, unless noted; its routed database is the same as that of release 1.1 (9f0099a), so the figures are too. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts.
+Figures from the release run of 5410f34, unless noted; its routed database is the same as that of releases 1.1 (9f0099a) and 1.2 (a301ffa), so the figures are too. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -22,13 +22,13 @@ Figures from the release run of a301ffa, unless noted; its routed database is th
 | latency at zero delay | at most 10 cycles | 8 cycles | bench `workload` |
 | offered load | 73% of cycles | 73.5% | bench `workload` |
 | delivered | 100% | 100% | bench `workload` |
-| gate-level simulation | every run on both netlists | 22 of 22 (11 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
+| gate-level simulation | every run on both netlists | 24 of 24 (12 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
 | coverage | 90% of lines and branches | 98.4% of lines, 98.1% of branches | `signoff run`, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 (4 survivors listed in the run) | `signoff run`, mutants |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 101, equivalent as doc/verification.rst argues) | `signoff run`, mutants |
 | placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,661 placed (sign-off's count) | `signoff run`, size and placement |
 | outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2 | `signoff run`, goals; outline report |
 | aspect ratio | 1.6 | 1.600 | `make check-final`, floorplan check |
-| utilization | 56% at placement | 56.3% on the placed database (CI of 9f302f9, same RTL and flow); 59.1% on the final database | `make ci`, floorplan check; `make check-final`, floorplan check |
+| utilization | 56% at placement | 56.3% on the placed database (CI of 5410f34); 59.1% on the final database | `make ci`, floorplan check; `make check-final`, floorplan check |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean | `signoff run`, drc and lvs |
 | static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.52%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
@@ -58,7 +58,7 @@ It runs two sides at once, each into its own log under `build/ci/`, which is pri
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), and that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), with `signoff run --release` beside it for its last hour.
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -81,8 +81,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 There is no `signoff/pending`: nothing that sign-off judges is open. These remain:
 
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database), since every signal net is routed again; routing only the changed nets stopped with DRT-1231 in three trials. The trial's repair reached its 5 ps hold margin in the resizer's estimate and kept +3.0 ps after routing.
-
-- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 16.8 ps at TT and 57.2 ps at FF at `tx_data[499]` in the boundary check of the release run of a301ffa, because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs (its tables are from the routed design of 34365cf, with -70.0 ps at FF).
+- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 16.8 ps at TT and 57.2 ps at FF at `tx_data[499]` in the boundary check of the release runs of a301ffa and 5410f34, because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
 - A fault that clears the bridge's held request words at a management reset passes every run, and no stimulus at the ports can tell it from the design (doc/verification.rst, Known misses).
 - Mutant 101 of the mutants check survives. It is equivalent, as doc/verification.rst (Mutants) argues from the RTL, but sign-off's proof cannot decide it.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
