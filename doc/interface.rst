@@ -172,7 +172,7 @@ Register port
 
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and holds all four until it sees ``reg_ack`` or ``reg_err`` high for one cycle. It then lowers ``reg_req`` for at least one cycle before the next request. ``reg_rdata`` is valid in the ``reg_ack`` cycle of a read. An access to a mapped register that ends with ``reg_err``, because the core domain was in reset or the PLL unlocked, leaves ``reg_rdata`` as it was in the cycle before. After any other ``reg_err`` its value is undefined.
 
-Management registers answer in at most 3 cycles. Core registers answer in about 10 management cycles at ``PLL_DIV`` 10, and a table access can take a few core cycles more. After a core access the port takes the next request only when the core has seen the last one fall, which takes up to 3 core cycles and 3 management cycles from the answer. A master that waits less sees that time added to the next answer, up to 11 management cycles at ``PLL_DIV`` 1.
+Management registers answer in at most 3 cycles. Core registers answer in about 10 management cycles at ``PLL_DIV`` 10, and a table access can take a few core cycles more. After a core access the port takes the next request only when the core has seen the last one fall, which takes up to 3 core cycles and 3 management cycles from the answer. At ``PLL_DIV`` 1 that adds up to 10 cycles to a management access raised straight after a core access.
 
 The management reset takes effect at the second ``mgmt_clk`` edge after ``mgmt_rst_n`` falls and ends at the second edge after it rises. In between the port answers nothing. A request that is high when the reset ends is accepted at the next edge, so the first access after a reset is answered up to 5 cycles after ``mgmt_rst_n`` rises. Every access ends with exactly one of ``reg_ack`` and ``reg_err``.
 
