@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.3, commit 5410f34).** One `make signoff` in a clean checkout of 5410f34, 8 threads, ran end to end in 3 h 41 min and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation of all 12 bench runs on both netlists, mutants, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --release` on the same database passed. CI (`.ci/run` with no HOME) passed in a fresh clone of 5410f34 in 17 min 2 s on 8 threads. Release 1.3 adds verification only: its routed database is that of releases 1.1 and 1.2, so the figures are too. runs/release_1_3.rst has the record, with the mutants before and after, and runs/closure.rst the closure work, including one ECO repair routed on a copy of the release database.
+**Status: signed off (release 1.3, commit 5410f34).** One `make signoff` in a clean checkout of 5410f34, 8 threads, ran end to end in 3 h 41 min and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation of all 12 bench runs on both netlists, mutants, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --release` on the same database passed. CI (`.ci/run` with no HOME) passed in fresh clones of 5410f34 (17 min 2 s on 8 threads) and of 7115050 (15 min 32 s), whose later commits changed only documents and records. Release 1.3 adds verification only: its routed database is that of releases 1.1 and 1.2, so the figures are too. runs/release_1_3.rst has the record, with the mutants before and after, and runs/closure.rst the closure work, including one ECO repair routed on a copy of the release database.
 
 ## Targets against results
 
