@@ -2,6 +2,7 @@
 module fxi_delay_line (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [6:0]   delay,
   input  logic         write_next,       // an entry enters the write register at the next edge
   input  logic [131:0] entry_data,
@@ -61,6 +62,7 @@ module fxi_delay_line (
   for (genvar m = 0; m < 3; m++) begin : g_regfile
     fxi_regfile_128x64 u_regfile (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_word[m]),

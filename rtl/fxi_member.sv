@@ -84,6 +84,7 @@ module fxi_member #(
   fxi_delay_line u_delay_line (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .delay          (delay),
     .write_next     (write_next),
     .entry_data     (entry_data),
@@ -197,21 +198,23 @@ module fxi_member #(
 
   // TABLES
   fxi_table_64x28 u_cal_table (
-    .clk        (clk),
-    .enable     (cal_enable),
-    .write      (cal_write),
-    .address    (cal_address),
-    .write_data (cal_data),
-    .read_data  (cal_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (cal_enable),
+    .write       (cal_write),
+    .address     (cal_address),
+    .write_data  (cal_data),
+    .read_data   (cal_read_data)
   );
 
   fxi_table_64x28 u_sub_table (
-    .clk        (clk),
-    .enable     (sub_enable),
-    .write      (sub_write),
-    .address    (sub_address),
-    .write_data (sub_data),
-    .read_data  (sub_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (sub_enable),
+    .write       (sub_write),
+    .address     (sub_address),
+    .write_data  (sub_data),
+    .read_data   (sub_read_data)
   );
 
 endmodule
