@@ -1,7 +1,7 @@
 Clock tree
 ==========
 
-The core clock leaves the PLL at ``u_pll/CLK_CORE`` on the PLL's north edge and runs unbuffered to ``u_core_clk_mux`` at the die centre. Below the mux the tree builder makes two trees, one for the ungated registers and the memories and one for the 248 clock gates, and every gate drives a branch of its own. The limits are those of the Dinajpur-FXI specification (Clocking): at most 350 ps of insertion delay from CLK_CORE and 80 ps of skew at the slow corner, with a build target of 330 ps and 60 ps. The CTS stage is ``flow/cts.tcl`` with its settings in ``flow/cts_settings.mk``, and ``scripts/check_clock.tcl`` measures the result.
+The core clock leaves the PLL at ``u_pll/CLK_CORE`` on the PLL's north edge and runs unbuffered to ``u_core_clk_mux`` at the die centre. Below the mux the tree builder makes two trees, one for the ungated registers and one for the clock gates (248 up to release 1.3; 252 register gates and 32 memory gates from release 1.4), and every gate drives a branch of its own. The limits are those of the Dinajpur-FXI specification (Clocking): at most 350 ps of insertion delay from CLK_CORE and 80 ps of skew at the slow corner, with a build target of 330 ps and 60 ps. The CTS stage is ``flow/cts.tcl`` with its settings in ``flow/cts_settings.mk``, and ``scripts/check_clock.tcl`` measures the result.
 
 Structure
 ---------
@@ -9,10 +9,10 @@ Structure
 - Mux. ``u_core_clk_mux/u_cell`` (AO22x2, SLVT) is placed on the free site nearest the die centre, fixed. The centre falls in the channel between two regfiles of member 2, so the mux sits 2.8 um east of it, at (64.26, 97.47) um on the present outline.
 - Trunk. The net from CLK_CORE to the mux carries a non-default rule of double spacing on M4 to M7 and double width on M6 and M7 (``FXI_TRUNK_WIDE_LAYERS``), which carry the run to the centre. The drops to the pins on M4 and M5 keep the normal width, because a double-width wire on M5 left Rect_Only markers on the trunk that the router could not clear. The trunk is about 92 um long (Manhattan) and has no buffer, because the PLL output drives up to 120 fF and the trunk with the mux input loads it with about 16 fF.
 - Register tree. The ungated registers hang on an H-tree from the tree builder with SLVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx12), clusters of at most 20 registers within 30 um, and the wire estimated with the M5 clock RC.
-- Memories. The tree builder would clock the regfiles and tables from a macro tree of their own, well before the registers, so their clock pins are held off the net while it runs. Each memory then gets one BUFx12f beside its clock pins, hung on the same net as the nearest leaf buffer of the register tree, because a memory clock pin loads 25 fF.
+- Memories. From release 1.4 each of the 32 memory clock pins is behind a clock gate of its own (Dinajpur-FXI specification, Clocking, Memory clock gates). The gate stands 3 um from its pin, outside the macro, is a sink of the gate tree like the register gates, and drives the pin through one BUFx12f halfway between them, because a memory clock pin loads 25 fF. The CTS stage stops if a memory clock pin is left on the core clock net without a gate, since the tree builder would then give it a macro tree of its own. Up to release 1.3 the memory clock pins were held off the net while the tree was built, and each memory then got one BUFx12f hung on the same net as the nearest leaf buffer of the register tree.
 - Gate tree. The clock gates are the sinks of a second H-tree from the tree builder, in clusters of four within 30 um. Each gate is first moved to the centre of its registers, so that its branch starts there.
 - Gated branches. Every gate drives exactly one buffer. Where its registers lie within 40 um (half perimeter), that buffer is a BUFx4 beside the gate driving one leaf buffer sized by register count (BUFx4 up to 12, BUFx6f up to 24, BUFx16f above). The 68 gates with wider register sets get a branch from the tree builder, which also has two stages.
-- Balance. A gated register sees the gate and one stage more than an ungated one. One BUFx4 in front of the register tree's root brought the two means to within half a stage. Gates whose registers still came out early by more than half the stage above them got a BUFx4 in front of their clock pin (60 gates, then 22 more in a second pass).
+- Balance. A gated register sees the gate and one stage more than an ungated one. One BUFx4 in front of the register tree's root brought the two means to within half a stage. Gates whose registers still came out early by more than half the stage above them got a BUFx4 in front of their clock pin (60 gates, then 22 more in a second pass, in the run that the tables below come from). The memory gates take the same pass, with their macro pin in place of registers.
 - Management clock. ``mgmt_clk`` runs through ``u_mgmt_clk_mux`` in the south strip to 152 registers over 20 SLVT buffers.
 - Forwarded clocks. CLK_FWD drives two BUFx12f (SLVT) just above the PLL ring. One drives ``fwd_clk_ana`` on the east edge. The other starts ``fwd_clk_pcs``, which runs west along the top of the ring, down its west side and along the south strip to the west pin below the bands, with a BUFx12f every 50 um (two repeaters over 129 um).
 

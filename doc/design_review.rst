@@ -193,3 +193,28 @@ Four mutants survived the bench of release 1.2. Working out tests for them showe
      - low
      - The interface gives the outcome of a short management reset as an error of the master: the next access is answered once with its own data.
      - run ``low_divider`` (management resets of one cycle in each mgmt cycle of a core write and read)
+
+Release 1.4 review
+------------------
+
+The plan for the memory clock gates of release 1.4 (Dinajpur-FXI specification, Clocking, Memory clock gates) was reviewed before the change. Its two findings continue this table's numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - An ``ICGx1`` in place of the buffer beside a regfile drives its 25 fF clock pin with 184 ps of delay and 357 ps of slew at SS (220 ps at TT). The macro pins then arrive near 397 ps against the 350 ps limit, skew reaches about 161 ps, the 60 ps clock-pin slew bar at TT is missed, and hold at the memory inputs at FF falls by about 55 ps.
+     - high
+     - Each memory gate hangs at the gate level of the tree, like the register gates, and drives its pin through one ``BUFx12f`` beside the pin. The gate-offset pass of the tree balances it with the registers (``flow/cts.tcl``, Memory clock gates and Gate offsets).
+     - ``make check-clock`` and ``make check-final`` (insertion and skew over every sink, the 32 memory clock pins included, at SS and FF), signoff ``clocks`` (clock-pin slew at TT) and ``slack`` at every corner in both modes
+   * - DR-29
+     - The plan took 73.5% as the share of cycles with a regfile access. The bench draws the two lanes independently at 73.5%, so either lane is valid in about 93% of traffic cycles, and member 0 runs at DELAY 0, so its read clocks never run. The saving is then about 35 mW (about 111 mW), not 40 mW (106 mW).
+     - medium
+     - The specification gives the enabled share and the saving per macro port, the estimate of about 111 mW, and the dependence of the 115 mW goal on member 0 at DELAY 0 in the bench.
+     - signoff ``power`` on the workload, with the goal ``power_mw`` at most 115 in ``signoff/dinajpur_fxi.toml``, and the per-instance macro power in the release 1.4 record

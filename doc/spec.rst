@@ -200,12 +200,12 @@ At power-up the PLL gives no core clock until it first locks, so ``core_rst_n`` 
 - Management reset alone. The management registers return to reset values (PLL_DIV to 10), ``reg_ack`` and ``reg_err`` stay low, and the data path runs on. A core access in flight completes in the core. With PLL_DIV at another value the reset changes the divider, so the PLL relocks and the core domain is reset as after a divider write.
 - Both together. Each domain behaves as alone, and no access is acknowledged.
 
-Every clock gate (``fxi_clock_gate``) is enabled while its domain's reset is asserted, so the synchronous reset reaches every gated flop.
+Every clock gate (``fxi_clock_gate``) in front of flops is enabled while its domain's reset is asserted, so the synchronous reset reaches every gated flop. The memory clock gates (Clocking, Memory clock gates) are not: the macros hold no state that a reset must clear, and each of their enables is low while the core domain is in reset.
 
 Clocking
 --------
 
-``u_pll/CLK_CORE`` is the core clock root (941 ps). It drives a trunk to the die centre, where ``u_core_clk_mux`` selects ``test_clk`` in shift mode, and an H-tree then feeds the member bands. The regfile and table clock pins hang on the register tree. ``mgmt_clk`` has a small tree in the south strip through ``u_mgmt_clk_mux``. In shift mode both domains run on ``test_clk``. ``u_pll/CLK_FWD`` drives ``fwd_clk_ana`` through a buffer above the PLL ring and ``fwd_clk_pcs`` along the south edge.
+``u_pll/CLK_CORE`` is the core clock root (941 ps). It drives a trunk to the die centre, where ``u_core_clk_mux`` selects ``test_clk`` in shift mode, and an H-tree then feeds the member bands. Each regfile and table clock pin has a clock gate of its own at the gate level of the tree (Memory clock gates below). ``mgmt_clk`` has a small tree in the south strip through ``u_mgmt_clk_mux``. In shift mode both domains run on ``test_clk``. ``u_pll/CLK_FWD`` drives ``fwd_clk_ana`` through a buffer above the PLL ring and ``fwd_clk_pcs`` along the south edge.
 
 The core clock is the 106.25 MHz reference multiplied by PLL_DIV. The block is built and timed at PLL_DIV 10 (941 ps), and it works at every divider from 1 to 10. At 1 and 2 the core clock is slower than ``mgmt_clk``, which the bridge allows, because every crossing is a four-phase handshake or a level held until one. The core copies the held words within 3 core cycles of the request. At PLL_DIV 10 that is 2.8 ns, less than the 4 ns after which a management reset can act at the earliest. At every other divider a management reset also resets the core domain, so a copy that comes late changes nothing. Values above 10 run the core faster than its timing, and 0 stops the PLL.
 
@@ -230,6 +230,59 @@ The insertion delay limit is 350 ps from CLK_CORE at the slow corner, with skew 
      - 330
 
 Clock buffers and the clock muxes are SLVT and count toward the 25% SLVT limit. Flops and the data path use LVT and RVT.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds a clock gate in front of each of the 32 memory clock pins, for power. The memory views charge every edge of a clock pin (1.345 pJ on ``wclk``, ``rclk`` and ``clk``), whether or not the macro is enabled, so in release 1.3 each pin cost about 2.83 mW at 1.0625 GHz and the 32 pins together about 90 mW of the 146.0 mW workload power at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - gate (``fxi_clock_gate``)
+     - enable, the one the macro samples at the same edge
+   * - regfile ``wclk`` (12)
+     - ``u_write_gate`` in ``fxi_regfile_128x64``
+     - ``write_enable`` (``wen_in``): either lane of the entry valid, a register output
+   * - regfile ``rclk`` (12)
+     - ``u_read_gate`` in ``fxi_regfile_128x64``
+     - ``read_enable`` (``ren_in``): ``send & ~bypass``, register outputs
+   * - table ``clk`` (8)
+     - ``u_gate`` in ``fxi_table_64x28``
+     - ``enable`` (``ce_in``): framer calendar writes, engine substitute reads and register accesses
+
+- The macro's own enable pin stays connected, so a gated edge is one at which the macro would have done nothing. The models hold the read data when disabled, so the function at the ports is unchanged.
+- The test enable is ``scan_en``, as for the other gates, so the memory clocks run in scan shift.
+- The gates are not forced on during reset (Resets).
+- Each gate hangs at the gate level of the core tree, where the register gates hang, and drives its pin through one ``BUFx12f`` beside the pin, never the pin directly. An ``ICGx1`` on a 25 fF pin gives about 357 ps of slew at SS. A gate in place of the buffer would add its whole delay to the macro pin (DR-28 in the design review).
+- Each gate takes the tree's gate-offset pass with the register gates, so that the macro pin arrives within half a stage of the registers' mean arrival. The macro pins are sinks of the insertion and skew budget above: 330 ps and 60 ps at SS, against limits of 350 ps and 80 ps, and clock-pin slew at most 60 ps at TT. Hold at the memory inputs at FF is met by this balance first, and by hold buffers only where it falls short.
+
+Expected saving. The shares are the enabled cycles in the traffic phase of the workload. The bench draws the two lanes of each member independently at 73.5%, so at least one is valid in about 93% of cycles. Member 0 runs at DELAY 0, so its regfiles are never read. The per-pin figure is the release 1.3 power run's per-instance power of the macros: 5.66 mW of internal power for a regfile, 2.83 mW for a table. These are estimates on the abstract memory views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - enabled (estimate)
+     - saving (mW)
+   * - 8 table ``clk``
+     - well under 1%
+     - 22.6
+   * - 12 regfile ``wclk``
+     - about 93%
+     - 2.4
+   * - 3 regfile ``rclk`` of member 0 (DELAY 0)
+     - 0
+     - 8.5
+   * - 9 regfile ``rclk`` of members 1 to 3
+     - about 93%
+     - 1.8
+   * - total, less the gates' and buffers' own power
+     -
+     - about 35
+
+The workload power should fall from 146.0 mW to about 111 mW, or less, since cycles without traffic save more. The release goal is a workload power at TT of at most 115 mW in sign-off's power check, on the release 1.3 bench, which stays unchanged for this release so that the saving is measured on the same stimulus. The margin rests on member 0 running at DELAY 0 in that bench: with all four members at a nonzero delay the estimate is about 119 mW.
 
 Floorplan
 ---------

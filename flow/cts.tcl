@@ -128,21 +128,28 @@ foreach layer_name $::env(FXI_TRUNK_LAYERS) {
 create_ndr -name FXI_TRUNK -width $trunk_widths -spacing $trunk_spacings
 assign_ndr -ndr FXI_TRUNK -net [$trunk getName]
 
-# MEMORY CLOCK PINS
-# The tree builder would give the memories a macro tree of their own, clocked
-# well before the registers. Their clock pins leave the core clock net here
-# and join the register tree's leaves once it is built.
+# MEMORY CLOCK GATES
+# Every memory clock pin runs behind a clock gate of its own, enabled by the
+# enable that the macro samples at that edge. The gate hangs on the gate
+# level of the tree like the register gates, and drives its pin through one
+# buffer beside the pin, built below once the tree is done. A memory clock
+# pin straight on the core clock would get a macro tree of its own from the
+# tree builder, clocked well before the registers, so none may be left there.
 set core_clock [clock_net_of u_core_clk_mux/u_cell/Y]
-set memory_pins {}
 foreach iterm [$core_clock getITerms] {
   if { [[[$iterm getInst] getMaster] isBlock] } {
-    lappend memory_pins $iterm
+    error "memory clock pin [$iterm getName] is on the core clock without a clock gate"
   }
 }
-foreach iterm $memory_pins {
-  $iterm disconnect
+proc memory_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
-puts "[llength $memory_pins] memory clock pins held back from the tree"
 
 # CLOCK GATES
 # Each gate moves to the centre of its registers, where its branch starts.
@@ -152,12 +159,35 @@ puts "[llength $memory_pins] memory clock pins held back from the tree"
 # tree builder gives each other gate a branch of its own.
 set compact_gates {}
 set spread_gates {}
+set memory_gates {}
 set gate_sites {}
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {
     continue
   }
   set gated_net [[$inst findITerm GCLK] getNet]
+  set macro_pins [memory_loads $gated_net]
+  if { [llength $macro_pins] } {
+    if { [llength $macro_pins] != 1 || [llength [$gated_net getITerms]] != 2 } {
+      error "memory clock gate [$inst getName] drives [expr { [llength [$gated_net getITerms]] - 1 }] pins, not one memory clock pin"
+    }
+    set macro_pin [lindex $macro_pins 0]
+    # The gate stands FXI_MEMORY_GATE_OFFSET from the pin, outside the
+    # macro, and its buffer halfway between them.
+    lassign [centre_of [$macro_pin getBBox]] pin_x pin_y
+    lassign [centre_of [[$macro_pin getInst] getBBox]] memory_x memory_y
+    set side [expr { $pin_x < $memory_x ? -1 : 1 }]
+    set width [[$inst getMaster] getWidth]
+    lassign [nearest_site [expr { $pin_x + round($side * $::env(FXI_MEMORY_GATE_OFFSET) * $dbu) - $width / 2 }] $pin_y $width] x y orient
+    while { [dict exists $gate_sites $x,$y] } {
+      set x [expr { $x + $side * $width }]
+    }
+    dict set gate_sites $x,$y 1
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend memory_gates [list $inst $gated_net $macro_pin $side]
+    continue
+  }
   set loads {}
   set sum_x 0
   set sum_y 0
@@ -197,7 +227,10 @@ foreach inst [$block getInsts] {
     lappend spread_gates [list $inst $gated_net $loads]
   }
 }
-puts "[expr { [llength $compact_gates] + [llength $spread_gates] }] clock gates moved to the centre of their registers"
+puts "[expr { [llength $compact_gates] + [llength $spread_gates] }] clock gates moved to the centre of their registers, [llength $memory_gates] memory clock gates beside their pins"
+if { [llength $memory_gates] != $::env(FXI_MEMORY_GATES) } {
+  error "[llength $memory_gates] memory clock gates found, not $::env(FXI_MEMORY_GATES)"
+}
 
 # TREE
 set sinks {}
@@ -312,11 +345,8 @@ foreach gate $compact_gates {
 }
 puts "[llength $compact_gates] clock gates drive their registers through $leaf_count leaf buffers, [llength $spread_gates] through a branch of the tree builder"
 
-# MEMORY CLOCK PINS ON THE REGISTER TREE
-# A memory clock pin loads 25 fF, as much as a leaf's registers together, so
-# each memory gets a buffer of its own beside its clock pins. The buffer
-# hangs where the nearest leaf buffer of the ungated tree hangs, so that the
-# memory is clocked with the registers around it.
+# UNGATED LEAVES
+# The leaf buffers of the ungated tree: those that drive registers.
 set leaf_drivers {}
 set pending [list $core_clock]
 while { [llength $pending] } {
@@ -351,42 +381,24 @@ if { ![llength $leaf_drivers] } {
   error "no leaf buffer found below [$core_clock getName]"
 }
 
-set memories {}
-foreach iterm $memory_pins {
-  dict lappend memories [$iterm getInst] $iterm
-}
-dict for {memory pins} $memories {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [centre_of [$iterm getBBox]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set pin_x [expr { $sum_x / [llength $pins] }]
-  set pin_y [expr { $sum_y / [llength $pins] }]
-  lassign [centre_of [$memory getBBox]] memory_x memory_y
-  set side [expr { $pin_x < $memory_x ? -1.5 : 1.5 }]
-  set best ""
-  foreach leaf $leaf_drivers {
-    lassign [centre_of [$leaf getBBox]] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-    if { $best eq "" || $distance < [lindex $best 0] } {
-      set best [list $distance $leaf]
-    }
-  }
-  set parent [[[lindex $best 1] findITerm A] getNet]
-  foreach iterm $pins {
-    $iterm connect $parent
-  }
+# MEMORY CLOCK BUFFERS
+# A memory clock pin loads 25 fF, more than an ICGx1 drives with a sharp
+# edge, so each memory gate drives its pin through one FXI_MEMORY_BUF beside
+# the pin. A macro pin thus sees a gate and a buffer below the gate level,
+# as a gated register sees a gate and its buffers.
+foreach gate $memory_gates {
+  lassign $gate inst gated_net macro_pin side
+  lassign [centre_of [$macro_pin getBBox]] pin_x pin_y
+  set memory [$macro_pin getInst]
+  set term [[$macro_pin getMTerm] getName]
   # The new buffer and net take the memory's module path as a prefix, so
   # they are named from the last part of its name only.
   insert_buffer -buffer_cell $::env(FXI_MEMORY_BUF) \
-    -load_pins [lmap iterm $pins { get_pins [$iterm getName] }] \
-    -location [list [expr { double($pin_x) / $dbu + $side }] [expr { double($pin_y) / $dbu }]] \
-    -buffer_name [file tail [$memory getName]]_clock_buffer -net_name [file tail [$memory getName]]_clock
-  puts [format "%s clocked beside %s" [$memory getName] [[lindex $best 1] getName]]
+    -load_pins [get_pins [$macro_pin getName]] \
+    -location [list [expr { double($pin_x) / $dbu + $side * $::env(FXI_MEMORY_GATE_OFFSET) / 2.0 }] [expr { double($pin_y) / $dbu }]] \
+    -buffer_name [file tail [$memory getName]]_${term}_buffer -net_name [file tail [$memory getName]]_${term}
 }
+puts "[llength $memory_gates] memory clock pins driven by a gate and one buffer beside the pin"
 
 # BALANCE
 # Every gated branch has two stages below its gate, so the ungated registers
@@ -453,7 +465,9 @@ for { set added 0 } { $added <= $::env(FXI_BALANCE_LIMIT) } { incr added } {
 # GATE OFFSETS
 # The tree builder hangs a few gates on a stage above the leaves of the gate
 # tree, or at the end of a long leaf wire, which puts their registers a stage
-# early or late. A gate whose registers are late by more than the stage that
+# early or late. The memory gates take the same pass, with their macro pin
+# in place of registers, so that each memory is clocked with the registers
+# that write and read it. A gate whose registers are late by more than the stage that
 # drives it moves up to that stage's input, and one whose registers are early
 # by more than half that stage gets a buffer in front of its clock pin.
 for { set pass 1 } { $pass <= $::env(FXI_GATE_PASSES) } { incr pass } {
@@ -461,7 +475,7 @@ for { set pass 1 } { $pass <= $::env(FXI_GATE_PASSES) } { incr pass } {
   set all_mean [mean_arrival [concat $gated_pins $ungated_pins]]
   set lifted 0
   set delayed 0
-  foreach gate [concat $compact_gates $spread_gates] {
+  foreach gate [concat $compact_gates $spread_gates $memory_gates] {
     set inst [lindex $gate 0]
     set clock_pin [$inst findITerm CLK]
     set stage_inst [[[$clock_pin getNet] getFirstOutput] getInst]

@@ -25,6 +25,11 @@ export FXI_GATE_BUF     = BUFx4_ASAP7_75t_SL
 export FXI_GATE_BUFFERS = 12 BUFx4_ASAP7_75t_SL 24 BUFx6f_ASAP7_75t_SL 64 BUFx16f_ASAP7_75t_SL
 
 # Memories and balancing
+# Each of the FXI_MEMORY_GATES memory clock gates stands
+# FXI_MEMORY_GATE_OFFSET um from its macro pin, outside the macro, and
+# drives the pin through one FXI_MEMORY_BUF halfway between them.
+export FXI_MEMORY_GATES       = 32
+export FXI_MEMORY_GATE_OFFSET = 3.0
 export FXI_MEMORY_BUF    = BUFx12f_ASAP7_75t_SL
 export FXI_BALANCE_BUF   = BUFx4_ASAP7_75t_SL
 export FXI_BALANCE_LIMIT = 3

@@ -119,6 +119,7 @@ if { [llength $unclocked] } {
   fail "[llength $unclocked] register clock pins have no clock, first [lindex $unclocked 0]"
 }
 set memory_pins 0
+set memory_sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] || [$master getName] == "fxi_pll" } {
@@ -133,8 +134,11 @@ foreach inst [$block getInsts] {
     set pin [get_pins [$inst getName]/$term]
     if { ![carries $pin core_clk] } {
       fail "memory clock pin [$inst getName]/$term is not on core_clk"
-    } elseif { [lsearch -exact $sinks $pin] < 0 } {
-      lappend sinks $pin
+    } else {
+      dict set memory_sinks [get_full_name $pin] 1
+      if { [lsearch -exact $sinks $pin] < 0 } {
+        lappend sinks $pin
+      }
     }
   }
 }
@@ -169,6 +173,24 @@ puts [format "core_clk: %d sinks (%d memory clock pins), arrival %.1f to %.1f ps
   [llength $arrivals] $memory_pins $earliest $latest $mean $late_max]
 puts "  earliest $earliest_pin"
 puts "  latest   $latest_pin"
+# The memory clock pins against the registers, which the memory clock gates
+# are balanced to.
+set memory_arrivals {}
+set register_total 0.0
+foreach entry $arrivals {
+  if { [dict exists $memory_sinks [lindex $entry 1]] } {
+    lappend memory_arrivals [lindex $entry 0]
+  } else {
+    set register_total [expr { $register_total + [lindex $entry 0] }]
+  }
+}
+if { [llength $memory_arrivals] } {
+  set register_mean [expr { $register_total / ([llength $arrivals] - [llength $memory_arrivals]) }]
+  set memory_mean [expr { [tcl::mathop::+ {*}$memory_arrivals] / [llength $memory_arrivals] }]
+  puts [format "  memory clock pins: %d at %.1f to %.1f ps, mean %.1f ps, %+.1f ps from the registers' mean %.1f ps" \
+    [llength $memory_arrivals] [tcl::mathfunc::min {*}$memory_arrivals] [tcl::mathfunc::max {*}$memory_arrivals] \
+    $memory_mean [expr { $memory_mean - $register_mean }] $register_mean]
+}
 
 if { $latest > $insertion_limit_ps } {
   fail [format "insertion delay %.1f ps from u_pll/CLK_CORE is over %.0f ps" $latest $insertion_limit_ps]

@@ -109,3 +109,12 @@ reason = "the scan chain that closes on the management flops leaves through one 
 # POWER
 [power]
 mode = "func"
+
+# The memory clock gates are there to recover power: release 1.3 drew
+# 146.0 mW at TT on this workload, 115.7 mW of it in the macros, whose views
+# charge every edge of a clock pin. The specification (Clocking, Memory clock
+# gates) estimates about 111 mW with the gates on the same bench; 115 mW
+# holds that saving with margin for the gates' own power and the estimate.
+[[goal]]
+figure = "power_mw"
+max = 115
