@@ -174,6 +174,8 @@ Running the check
    FAIL: skew 125.8 ps is over 80 ps
    FAIL: SLVT 19842 of 60208 standard cells (33.0%), 1472 of them in the clock tree, over 25.0%
 
+``tests/cases/clock/make_ungated_memory.tcl`` moves the write clock pin of ``u_member2/u_delay_line/g_regfile[1]`` from its gate onto the core clock net of the placed database, and ``make -f flow/Makefile.inc cts-check-negative`` runs the CTS stage on it in a flow variant of its own. The stage must stop before the tree is built, with ``memory clock pin u_member2/u_delay_line/g_regfile\[1\].u_regfile/u_macro/wclk is on the core clock without a clock gate``. It did, on the placed database of 48e0631, and CI runs the case after the placement checks.
+
 Open points
 -----------
 
