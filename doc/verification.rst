@@ -160,4 +160,6 @@ This fault passes every run, and it stays listed.
 
 - A fault that clears the held address, write flag and write data at a management reset. No stimulus at the ports can tell it from the design. At PLL_DIV 10 the core copies the held words within 3 core cycles (2.8 ns) of the request, and a management reset acts 4 ns after it at the earliest, even one shorter than its minimum. At every other divider the same reset returns PLL_DIV to 10, and the relock resets the core domain, which returns every core register to its reset value whether the cut access completed or not. Only a table write outlasts that reset, and the interface lets a write cut by a core reset land or not. A build with this fault, made by hand outside the mutants check, passed ``mgmt_reset``, ``core_reset``, ``lock_dip``, ``registers``, ``core_reset_phase``, ``mgmt_reset_phase`` and ``low_divider``.
 
+Found by reasoning for release 1.4, not run as a fault: a memory clock gate whose enable is held at 1 runs its macro's clock in every cycle, as in release 1.3. The macro's own enable pin still decides what the macro does, so nothing at the ports changes and no run can catch it. Only power shows it, about 2.8 mW for each pin held open, which sign-off's power figure and its goal of 115 mW see only in sum. A gate held at 0 stops its macro, which changes the data at the ports in every run with traffic through a nonzero delay or a table access; that case was not run as a fault either. The bench is the locked bench of release 1.3, so no check on the gated clocks' activity was added. A later bench could count the edges at each macro clock pin against the cycles with its enable high.
+
 The bridge's retry path and its tag check were listed here until release 1.2. The management resets of one cycle in ``low_divider`` now reach both: a build that drops the tag check fails that run by answering the next read with the response of the cut one.

@@ -50,7 +50,7 @@ The project needs these installed tools: `signoff` (the sign-off command: only i
 make ci
 ```
 
-It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case. The flow side runs the flow through global placement on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check and its bad-input case, and the power source check and its bad-input case. `.ci/run` calls it.
+It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case. The flow side runs the flow through global placement on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check and its bad-input case, the bad-input case of the CTS stage (a memory clock pin without its gate must stop it), and the power source check and its bad-input case. `.ci/run` calls it.
 
 ## Sign-off
 
