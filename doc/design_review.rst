@@ -212,9 +212,9 @@ The plan for the memory clock gates of release 1.4 (Dinajpur-FXI specification, 
      - An ``ICGx1`` in place of the buffer beside a regfile drives its 25 fF clock pin with 184 ps of delay and 357 ps of slew at SS (220 ps at TT). The macro pins then arrive near 397 ps against the 350 ps limit, skew reaches about 161 ps, the 60 ps clock-pin slew bar at TT is missed, and hold at the memory inputs at FF falls by about 55 ps.
      - high
      - Each memory gate hangs at the gate level of the tree, like the register gates, and drives its pin through one ``BUFx12f`` beside the pin. The gate-offset pass of the tree balances it with the registers (``flow/cts.tcl``, Memory clock gates and Gate offsets).
-     - ``make check-clock`` and ``make check-final`` (insertion and skew over every sink, the 32 memory clock pins included, at SS and FF), signoff ``clocks`` (clock-pin slew at TT) and ``slack`` at every corner in both modes
+     - ``make check-clock`` and ``make check-final`` (insertion and skew over every sink, the 32 memory clock pins included, at SS and FF), signoff ``clocks`` (clock-pin slew at TT) and ``slack`` at every corner in both modes. In the release run of 48e0631: insertion 269.6 ps and skew 39.5 ps at SS, the memory clock pins 9.4 ps before the registers' mean, clock-pin slew 36.6 ps at TT, worst hold +5.3 ps at FF in func and +3.0 ps in shift
    * - DR-29
      - The plan took 73.5% as the share of cycles with a regfile access. The bench draws the two lanes independently at 73.5%, so either lane is valid in about 93% of traffic cycles, and member 0 runs at DELAY 0, so its read clocks never run. The saving is then about 35 mW (about 111 mW), not 40 mW (106 mW).
      - medium
      - The specification gives the enabled share and the saving per macro port, the estimate of about 111 mW, and the dependence of the 115 mW goal on member 0 at DELAY 0 in the bench.
-     - signoff ``power`` on the workload, with the goal ``power_mw`` at most 115 in ``signoff/dinajpur_fxi.toml``, and the per-instance macro power in the release 1.4 record
+     - signoff ``power`` on the workload, with the goal ``power_mw`` at most 115 in ``signoff/dinajpur_fxi.toml``, and the per-instance macro power in the release 1.4 record. The release run of 48e0631 read 100.7 mW, 71.0 mW of it in the macros

@@ -10,7 +10,7 @@ scan ports. The views come from ``make views`` (Views, Hand-off views).
 
 Every figure is timed one corner at a time with the extracted SPEF of a
 routed database. The forwarded clock and boundary tables come from the release
-run of commit 5410f34 (release 1.3), and unless a section says otherwise the
+run of commit 48e0631 (release 1.4), and unless a section says otherwise the
 other figures come from the routed database of commit 34365cf (the first full
 pass). The open items that touch the top are listed at the end.
 
@@ -192,10 +192,10 @@ design the block to take 1.5% from its bumps to its cells, which would leave
 0.5% (3.5 mV) to the chip grid, the bumps and the package.
 
 Sign-off's ``ir`` check feeds the grid at the bump points above, with the
-activity of the gate-level workload. The figures below come from the routed
-design of commit 34365cf with the bumps of commit 41aa222. The bumps change
-only where the M9 straps are fed, so the routed grid of 34365cf serves for
-them. The release run will replace the figures.
+activity of the gate-level workload. The figures below come from the release
+run of commit 48e0631 (release 1.4, ``signoff run --release`` on its routed
+database). Release 1.3 read 1.80% on VDD and 1.52% on VSS, before the memory
+clock gates took 45 mW off the workload.
 
 .. list-table:: Static drop from the bumps to the cells
    :header-rows: 1
@@ -205,13 +205,13 @@ them. The release run will replace the figures.
      - drop (mV)
      - worst point (um)
    * - ``VDD``
-     - 1.80
-     - 12.6
-     - ``u_member1/u_cal_table/u_macro`` (27.7, 137.0)
+     - 0.73
+     - 5.13
+     - ``u_member2/u_delay_line/g_regfile[2].u_regfile/u_macro`` (71.4, 99.0)
    * - ``VSS``
-     - 1.51
-     - 10.6
-     - ``u_member3/u_sub_table/u_macro`` (91.7, 61.1)
+     - 1.07
+     - 7.50
+     - ``u_member2/u_delay_line/g_regfile[1].u_regfile/u_macro`` (59.0, 98.6)
    * - ``VDDA``
      - 0.105
      - 0.736
@@ -221,16 +221,17 @@ them. The release run will replace the figures.
      - 0.839
      - ``u_pll``
 
-The workload draws 145.3 mW at TT, 115.7 mW of it in the macros. Sign-off
+The workload draws 100.7 mW at TT, 71.0 mW of it in the macros. Sign-off
 adds the specification's figures for IR (1.5 mW per regfile and 0.3 mW per
 table) to each macro's own Liberty power, so the macro share is counted on
 top and the drop is a conservative figure. The figures rest on the abstract
 memory models and are estimates.
 
-VDD and VSS take more than the 1.5% that we designed for. At the worst
-points the chip grid, the bumps and the package have 0.20% (1.4 mV) left on
-VDD and 0.49% (3.4 mV) on VSS. VDDA and VSSA leave nearly all of their 2%
-to the top.
+VDD and VSS now stay within the 1.5% that the block was designed to take.
+At the worst points the chip grid, the bumps and the package have 1.27%
+(8.9 mV) left on VDD and 0.93% (6.5 mV) on VSS. VDDA and VSSA leave nearly
+all of their 2% to the top. A workload with every member at a nonzero delay
+runs member 0's read clocks too, and would draw more.
 
 PLL ring
 --------
@@ -302,7 +303,7 @@ through a BUFx12f and two repeaters along the south strip to the west edge.
 Both carry the PLL's 10 ps period jitter, and in the PLL model they stay low
 until the first lock.
 
-.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit 5410f34
+.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit 48e0631
    :header-rows: 1
 
    * - corner
@@ -312,27 +313,27 @@ until the first lock.
      - from the core register mean (ps)
      - fwd_clk_pcs after fwd_clk_ana (ps)
    * - SS
-     - 300.3 to 308.9
-     - +65.0
+     - 301.5 to 310.1
+     - +59.7
      - 254.4 to 256.7
-     - +15.9
-     - 49.1
+     - +9.4
+     - 50.3
    * - TT
-     - 287.8 to 294.7
-     - +105.3
+     - 288.8 to 295.7
+     - +101.3
      - 250.3 to 252.1
-     - +65.2
-     - 40.1
+     - +60.2
+     - 41.1
    * - FF
-     - 281.3 to 287.3
-     - +127.4
+     - 282.1 to 288.2
+     - +124.1
      - 248.1 to 249.7
-     - +92.0
-     - 35.4
+     - +87.9
+     - 36.3
 
 The offset of CLK_FWD is fixed while the core tree speeds up, so both
 forwarded clocks move later against the core registers from SS to FF, by
-about 62 ps for fwd_clk_pcs and 76 ps for fwd_clk_ana. These figures rest on
+about 64 ps for fwd_clk_pcs and 79 ps for fwd_clk_ana. These figures rest on
 the PLL view and count as estimates.
 
 Core interface timing
@@ -360,7 +361,7 @@ what is left for the top's wires and the neighbour's own clock tree and
 registers, from the forwarded clock edge at the block pin, before the top's
 uncertainty.
 
-.. list-table:: Room at the block pins (ps), boundary check of the release run of commit 5410f34
+.. list-table:: Room at the block pins (ps), boundary check of the release run of commit 48e0631
    :header-rows: 1
 
    * - corner
@@ -370,31 +371,31 @@ uncertainty.
      - transmit hold
      - ``core_rst_n``, source to pin
    * - SS
-     - 673.4
-     - 136.9
-     - 790.1
-     - 54.8
-     - 885.4
+     - 691.7
+     - 132.5
+     - 794.8
+     - 58.6
+     - 886.4
    * - TT
-     - 704.3
-     - 148.0
-     - 890.7
-     - -16.8
-     - 903.2
+     - 715.6
+     - 142.5
+     - 893.6
+     - -13.5
+     - 904.0
    * - FF
-     - 717.4
-     - 154.8
-     - 947.4
-     - -57.2
-     - 911.9
+     - 723.7
+     - 149.3
+     - 949.7
+     - -54.8
+     - 912.8
 
 A PCS that launches on fwd_clk_pcs must bring its data to every rx pin within
-673.4 ps of the edge at the block pin at SS, and no earlier than 136.9 ps
+691.7 ps of the edge at the block pin at SS, and no earlier than 132.5 ps
 before that edge. An analyzer that captures on the next rising edge of fwd_clk_ana has
-790.1 ps of setup room at SS, but at TT and FF the transmit data changes
-before the fwd_clk_ana edge at the pin (by up to 57.2 ps at FF, on
-``tx_data[499]``). Its data wire must then be longer than its clock path by
-at least 57.2 ps plus its own hold time at FF.
+794.8 ps of setup room at SS, but at TT and FF the transmit data changes
+before the fwd_clk_ana edge at the pin (by up to 54.8 ps at FF, on
+``tx_data[213]``). Its data wire must then be longer than its clock path by
+at least 54.8 ps plus its own hold time at FF.
 
 The windows are the routed design's and will move with each release. The
 contract stays the specification's budgets (Dinajpur-FXI interface, Port
@@ -517,11 +518,11 @@ What the top must not assume
 - That a model or a boundary SDC of one corner serves another. Each is
   written and checked in a session of its own corner.
 - That the forwarded clocks are aligned with the core clock or with each
-  other. fwd_clk_ana is 15.9 ps to 92.0 ps after the core register mean and
-  fwd_clk_pcs 65.0 ps to 127.4 ps, and fwd_clk_pcs lags fwd_clk_ana by
-  35.4 ps to 49.1 ps.
+  other. fwd_clk_ana is 9.4 ps to 87.9 ps after the core register mean and
+  fwd_clk_pcs 59.7 ps to 124.1 ps, and fwd_clk_pcs lags fwd_clk_ana by
+  36.3 ps to 50.3 ps.
 - That ``tx_*`` change after the fwd_clk_ana edge. At TT and FF they change
-  up to 16.8 ps and 57.2 ps before it.
+  up to 13.5 ps and 54.8 ps before it (``tx_data[213]``).
 - That the windows are a budget. They show the margin of this routed
   database, which a later release may use. The budgets are the
   specification's.

@@ -282,7 +282,7 @@ Expected saving. The shares are the enabled cycles in the traffic phase of the w
      -
      - about 35
 
-The workload power should fall from 146.0 mW to about 111 mW, or less, since cycles without traffic save more. The release goal is a workload power at TT of at most 115 mW in sign-off's power check, on the release 1.3 bench, which stays unchanged for this release so that the saving is measured on the same stimulus. The margin rests on member 0 running at DELAY 0 in that bench: with all four members at a nonzero delay the estimate is about 119 mW.
+The workload power should fall from 146.0 mW to about 111 mW, or less, since cycles without traffic save more. The release goal is a workload power at TT of at most 115 mW in sign-off's power check, on the release 1.3 bench, which stays unchanged for this release so that the saving is measured on the same stimulus. The margin rests on member 0 running at DELAY 0 in that bench: with all four members at a nonzero delay the estimate is about 119 mW. The release run of commit 48e0631 measured 100.7 mW: over the whole workload, idle cycles included, the regfile clocks run in about 77% of cycles, not 93% (runs/release_1_4.rst).
 
 Floorplan
 ---------

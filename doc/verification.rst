@@ -119,7 +119,7 @@ Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on
 Mutants
 -------
 
-The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. Each survivor of release 1.2 is answered as follows.
+The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. With the memory clock gates of release 1.4 the draw moved a little (runs/release_1_4.rst), and the same bench caught 30 of 30 and 19 of 20 in the release run of 48e0631 and in ``signoff run --release`` at 2e7808d, 101 again the only survivor. Each survivor of release 1.2 is answered as follows.
 
 .. list-table::
    :header-rows: 1

@@ -126,3 +126,23 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 59,661 (sign-off's placed cells)
      - 8,615
+   * - (trial for release 1.4)
+     - 48e0631
+     - global routing in the project's checkout, to judge the memory clock gates' tree before the release run (runs/release_1_4.rst); its CTS database equals the release run's
+     - +146.9 (flow's SDC, global-route parasitics)
+     - 0
+     - +9.3 (flow's SDC)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - :doc:`release_1_4`
+     - 48e0631, release commit 2e7808d
+     - GDS, full sign-off of 48e0631 (FAIL on the record alone, which held release 1.3's power), then ``signoff run --release`` at 2e7808d with the renewed record (PASS); memory clock gates, workload power 100.7 mW
+     - +153.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 58,592 (sign-off's placed cells)
+     - 8,548

@@ -4,41 +4,41 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.3, commit 5410f34).** One `make signoff` in a clean checkout of 5410f34, 8 threads, ran end to end in 3 h 41 min and gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with the locked limits, timing in both modes at every corner, clocks, crossings, gate-level simulation of all 12 bench runs on both netlists, mutants, power and bump-fed IR drop, routing, DRC, LVS, equivalence, the electrical rules and the record, and `make check-final` passed every check and rejected each bad input. `signoff run --release` on the same database passed. CI (`.ci/run` with no HOME) passed in fresh clones of 5410f34 (17 min 2 s on 8 threads) and of 7115050 (15 min 32 s), whose later commits changed only documents and records. Release 1.3 adds verification only: its routed database is that of releases 1.1 and 1.2, so the figures are too. runs/release_1_3.rst has the record, with the mutants before and after, and runs/closure.rst the closure work, including one ECO repair routed on a copy of the release database.
+**Status: signed off (release 1.4, commit 2e7808d; flow inputs of 48e0631).** Release 1.4 gates the 32 memory clocks for power. One `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 48e0631 ran end to end in 3 h 44 min. Every check passed but the record, which still held release 1.3's 146.0 mW: `SIGNOFF FAIL dinajpur_fxi: 28 passed; failed: record` (`power_mw: 100.69, recorded as 146.02`). `make check-final` passed every check and rejected each bad input. `signoff run --record` on its database renewed `runs/signoff.csv` (2e7808d), and 2e7808d changes no RTL, constraint, flow stage or configuration. On that database, with 2e7808d checked out, `signoff run --release` gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `power_mw` at 100.69 against its goal of 115. A `make signoff` of 2e7808d from a clean checkout through the flow was not run: it takes 3 h 44 min, and the flow inputs are those of 48e0631. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4 beside the release run) passed in fresh clones of 0287a98 (15 min 14 s); CI of 2e7808d is under way. runs/release_1_4.rst has the record, with the before-and-after table against release 1.3, and runs/release_1_3.rst the record of release 1.3 (5410f34), which stays buildable from its commit.
 
 ## Targets against results
 
-Figures from the release run of 5410f34, unless noted; its routed database is the same as that of releases 1.1 (9f0099a) and 1.2 (a301ffa), so the figures are too. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts.
+Figures from the release run of 48e0631 (release 1.4), unless noted: sign-off's `--release` run and `make check-final` on its routed database. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts; runs/release_1_4.rst compares them with release 1.3.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +144.1 ps SS, +281.5 ps TT, +323.1 ps FF | `signoff run`, slack |
-| hold in func | 8 ps uncertainty, every corner | +20.7 ps SS, +12.0 ps TT, +0.9 ps FF | `signoff run`, slack |
-| shift mode | test_clk 10 ns | setup +881.4 ps SS; hold +20.7 ps SS, +12.0 ps TT, +0.9 ps FF; output hold +30.0 ps FF | `signoff run`, slack |
-| clock-pin slew | 60 ps at TT (sign-off's bar) | 36.7 ps (64.0 ps on 6a8b58f) | `signoff run`, clocks |
-| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF (worst +31.1 ps, management to core tree) | `make check-final`, routed SPEF |
-| insertion delay, skew | 350 ps, 80 ps | 260.1 ps, 35.7 ps at SS; 177.1 ps, 34.0 ps at FF | `make check-final`, routed SPEF |
-| SLVT share | at most 25% | 17.8% of standard cells | `make check-final` |
+| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +153.8 ps SS, +270.8 ps TT, +316.7 ps FF | `signoff run`, slack |
+| hold in func | 8 ps uncertainty, every corner | +24.4 ps SS, +15.1 ps TT, +5.3 ps FF | `signoff run`, slack |
+| shift mode | test_clk 10 ns | setup +879.8 ps SS; hold +24.4 ps SS, +14.8 ps TT, +3.0 ps FF | `signoff run`, slack |
+| clock-pin slew | 60 ps at TT (sign-off's bar) | 36.6 ps | `signoff run`, clocks |
+| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF (worst +24.7 ps at FF, management to core tree) | `make check-final`, routed SPEF |
+| insertion delay, skew | 350 ps, 80 ps (build for 330 and 60 at SS) | 269.6 ps, 39.5 ps at SS; 175.5 ps, 30.8 ps at FF; the 32 memory clock pins 9.4 ps (SS) and 12.3 ps (FF) before the registers' mean | `make check-final`, routed SPEF |
+| SLVT share | at most 25% | 18.0% of standard cells | `make check-final` |
 | latency at zero delay | at most 10 cycles | 8 cycles | bench `workload` |
 | offered load | 73% of cycles | 73.5% | bench `workload` |
 | delivered | 100% | 100% | bench `workload` |
 | gate-level simulation | every run on both netlists | 24 of 24 (12 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
-| coverage | 90% of lines and branches | 98.4% of lines, 98.1% of branches | `signoff run`, coverage |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `signoff run`, coverage |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 101, equivalent as doc/verification.rst argues) | `signoff run`, mutants |
-| placed cells | about 50,000 | 49,005 cells without buffers and ties; 59,661 placed (sign-off's count) | `signoff run`, size and placement |
+| placed cells | about 50,000 | 58,592 placed (sign-off's count), 4,133 of them hold buffers | `signoff run`, placement |
 | outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2 | `signoff run`, goals; outline report |
 | aspect ratio | 1.6 | 1.600 | `make check-final`, floorplan check |
-| utilization | 56% at placement | 56.3% on the placed database (CI of 5410f34); 59.1% on the final database | `make ci`, floorplan check; `make check-final`, floorplan check |
+| utilization | 56% at placement | 56.5% on the placed database (CI of 0287a98); 58.8% on the final database | `make ci`, floorplan check; `signoff run`, placement |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean | `signoff run`, drc and lvs |
-| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 1.80%, VSS 1.52%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
-| workload power | none stated | 146.0 mW at TT (clock 7.5, macros 115.7, leakage 2.8) | `signoff run`, power |
+| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 0.73%, VSS 1.07%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
+| workload power | at most 115 mW at TT (the project's goal for release 1.4, not a specification limit) | 100.7 mW at TT (clock 7.0, macros 71.0, leakage 2.8); 146.0 mW in release 1.3 | `signoff run`, power and goals |
 
 Memory and PLL paths rest on typical-only memory views and the project's PLL abstract, and the macros' power is their Liberty power plus the specification's per-macro figures, so timing through them, power and drop are estimates.
 
 ## RTL freeze
 
-The RTL of commit 34580ed was the freeze candidate. One change followed it for a review finding: the slot check behind the delay line and its SLOT_BREAKS register (cfa22c5, DR-22). The outline stays frozen at the candidate's core of 120.69 x 193.05 um (23,299 um2) in a die of 122.85 x 195.21 um (23,982 um2), set in flow/config.mk. The specification's floorplan section has the derivation.
+The RTL of commit 34580ed was the freeze candidate. Two changes followed it: for a review finding, the slot check behind the delay line and its SLOT_BREAKS register (cfa22c5, DR-22); and for power, in release 1.4, a clock gate in front of each of the 32 memory clock pins (c2bb7a2), for which release 1.3's power report (146.0 mW at TT, 115.7 mW of it in the macros) gave the reason. The outline stays frozen at the candidate's core of 120.69 x 193.05 um (23,299 um2) in a die of 122.85 x 195.21 um (23,982 um2), set in flow/config.mk. The specification's floorplan section has the derivation.
 
 ## Tools
 
@@ -58,7 +58,7 @@ It runs two sides at once, each into its own log under `build/ci/`, which is pri
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), and that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), with `signoff run --release` beside it for its last hour.
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), and that of 48e0631 (release 1.4) took 3 h 44 min, 140 minutes of them in detailed routing (22.7 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -81,7 +81,8 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 There is no `signoff/pending`: nothing that sign-off judges is open. These remain:
 
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database), since every signal net is routed again; routing only the changed nets stopped with DRT-1231 in three trials. The trial's repair reached its 5 ps hold margin in the resizer's estimate and kept +3.0 ps after routing.
-- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 16.8 ps at TT and 57.2 ps at FF at `tx_data[499]` in the boundary check of the release runs of a301ffa and 5410f34, because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
+- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 13.5 ps at TT and 54.8 ps at FF at `tx_data[213]` in the boundary check of the release run of 48e0631 (16.8 ps and 57.2 ps at `tx_data[499]` in release 1.3), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
 - A fault that clears the bridge's held request words at a management reset passes every run, and no stimulus at the ports can tell it from the design (doc/verification.rst, Known misses).
+- A memory clock gate whose enable is held open runs its macro's clock in every cycle and changes nothing at the ports, so no run of the bench, which is locked for release 1.4, can catch it; only the power figure shows it, in sum (doc/verification.rst, Known misses).
 - Mutant 101 of the mutants check survives. It is equivalent, as doc/verification.rst (Mutants) argues from the RTL, but sign-off's proof cannot decide it.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
