@@ -288,7 +288,14 @@ CI
    cts-check-negative: the CTS stage stopped on the memory clock pin without its gate
    ci: the flow side ended with status 0 after 914 s
 
-CI of 2e7808d, the same way, was under way when this record was written.
+The same command in a fresh clone of 2e7808d, beside the ``make signoff`` below on 8 threads, passed in 1,039 s (17 min 19 s). The placed database read 56.3% utilization and an aspect ratio of 1.600 in the floorplan check:
+
+.. code-block:: text
+
+   ci: the function side ended with status 0 after 537 s
+   cts-check-negative: the CTS stage stopped on the memory clock pin without its gate
+   ci: the flow side ended with status 0 after 1039 s
+   ci: 1039 s
 
 Open at release
 ---------------
