@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 recovers power by gating the memory clocks. Its flow inputs are those of commit 48e0631, which one ``make signoff`` built end to end in a clean checkout. Its release commit is 2e7808d: that commit adds the sign-off record of that run (``runs/signoff.csv``), the layout picture and the CTS bad-input case of CI, and changes no RTL, constraint, flow stage or configuration. It is signed off by ``signoff run --release`` at 2e7808d on the database of that run, which gave SIGNOFF PASS. The ``make signoff`` of 48e0631 itself ended with SIGNOFF FAIL on the record alone, since ``runs/signoff.csv`` still held release 1.3's power (Verdict).
+Release 1.4 recovers power by gating the memory clocks. Its flow inputs are those of commit 48e0631, which one ``make signoff`` built end to end in a clean checkout. Its release commit is 2e7808d: that commit adds the sign-off record of that run (``runs/signoff.csv``), the layout picture and the CTS bad-input case of CI, and changes no RTL, constraint, flow stage or configuration. It is signed off by ``signoff run --release`` and by ``make signoff`` at 2e7808d on the database of that run, both SIGNOFF PASS. The ``make signoff`` of 48e0631 itself ended with SIGNOFF FAIL on the record alone, since ``runs/signoff.csv`` still held release 1.3's power (Verdict).
 
 .. figure:: figures/routed.png
 
@@ -89,7 +89,19 @@ From the end of the flow on, ``signoff run --record --only size,placement,routin
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release run's checkout was then updated to 2e7808d and ``make signoff`` run in it again. Every flow stage was up to date (``Nothing to be done`` for synthesis, floorplan, placement and the later stages), so only the power-source check, the views, sign-off and ``make check-final`` ran. That run was under way when this record was written.
+The release run's checkout was then updated to 2e7808d and ``make signoff`` run in it again. Every flow stage was up to date (``Nothing to be done`` for synthesis, floorplan, placement and the later stages), so only the power-source check, the views, sign-off and ``make check-final`` ran. It took 38 minutes (12:08 to 12:47 UTC), and ended with status 0:
+
+.. code-block:: text
+
+   make signoff, signoff run signoff/dinajpur_fxi.toml (2e7808d, flow up to date)
+   PASS  gatesim      24 of 24 items passed, 1386 s
+   PASS  mutants      2 of 2 items passed, 1538 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check-final: every check passed on .../final/6_final.odb and rejected its bad input
+
+Not run: a ``make signoff`` of 2e7808d from a clean checkout through the flow, which would take another 3 h 44 min. The run above is of 2e7808d's sources on the database that the clean checkout of 48e0631 built, whose flow inputs are the same.
 
 The runs' notes say what sign-off estimated or left out, as in release 1.3: typical-only memory views, the PLL timed by the project's Liberty views, one set of RC rules for the slow and fast corners, equivalence with scan_en and test_mode at 0, no device extraction in LVS, and macro power from Liberty and the configuration only. The mutants check caught 30 of 30 and 19 of 20, as in release 1.3, with 101 the only survivor. The draw moved a little with the RTL (``mutants.csv`` of both release runs compared): mutant 11 now holds the output of member 0's first regfile read gate at 1, which stops that read clock, and ``delay`` caught it; one rule-bank mutant took the place of one on a register gate's test enable; the rest are release 1.3's mutants at shifted lines or in another order. No mutant held a memory gate's enable open, which no run could catch (doc/verification.rst, Known misses).
 

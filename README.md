@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.4, commit 2e7808d; flow inputs of 48e0631).** Release 1.4 gates the 32 memory clocks for power. One `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 48e0631 ran end to end in 3 h 44 min. Every check passed but the record, which still held release 1.3's 146.0 mW: `SIGNOFF FAIL dinajpur_fxi: 28 passed; failed: record` (`power_mw: 100.69, recorded as 146.02`). `make check-final` passed every check and rejected each bad input. `signoff run --record` on its database renewed `runs/signoff.csv` (2e7808d), and 2e7808d changes no RTL, constraint, flow stage or configuration. On that database, with 2e7808d checked out, `signoff run --release` gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `power_mw` at 100.69 against its goal of 115. A `make signoff` of 2e7808d from a clean checkout through the flow was not run: it takes 3 h 44 min, and the flow inputs are those of 48e0631. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4 beside the release run) passed in fresh clones of 0287a98 (15 min 14 s) and of 2e7808d (17 min 19 s, beside a sign-off run); later commits change only documents and records. runs/release_1_4.rst has the record, with the before-and-after table against release 1.3, and runs/release_1_3.rst the record of release 1.3 (5410f34), which stays buildable from its commit.
+**Status: signed off (release 1.4, commit 2e7808d; flow inputs of 48e0631).** Release 1.4 gates the 32 memory clocks for power. One `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 48e0631 ran end to end in 3 h 44 min. Every check passed but the record, which still held release 1.3's 146.0 mW: `SIGNOFF FAIL dinajpur_fxi: 28 passed; failed: record` (`power_mw: 100.69, recorded as 146.02`). `make check-final` passed every check and rejected each bad input. `signoff run --record` on its database renewed `runs/signoff.csv` (2e7808d), and 2e7808d changes no RTL, constraint, flow stage or configuration. On that database, with 2e7808d checked out, `signoff run --release` gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `power_mw` at 100.69 against its goal of 115. The release run's checkout, updated to 2e7808d, then ran `make signoff` again: every flow stage was up to date, so the power-source check, the views, sign-off and `make check-final` ran (38 min), and it gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with exit status 0. A `make signoff` of 2e7808d from a clean checkout through the flow was not run: it takes 3 h 44 min, and the flow inputs are those of 48e0631. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4 beside the release run) passed in fresh clones of 0287a98 (15 min 14 s) and of 2e7808d (17 min 19 s, beside a sign-off run); later commits change only documents and records. runs/release_1_4.rst has the record, with the before-and-after table against release 1.3, and runs/release_1_3.rst the record of release 1.3 (5410f34), which stays buildable from its commit.
 
 ## Targets against results
 
