@@ -65,13 +65,34 @@ export PRE_FLOORPLAN_TCL  = $(FXI_FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FXI_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS     = $(FXI_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FXI_FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X  = 1.0
-export MACRO_ROWS_HALO_Y  = 1.0
+export FXI_MACRO_HALO     = 1.0
+export MACRO_ROWS_HALO_X  = $(FXI_MACRO_HALO)
+export MACRO_ROWS_HALO_Y  = $(FXI_MACRO_HALO)
 export PDN_TCL            = $(FXI_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL       = $(FXI_FLOW_DIR)/pdn_pins.tcl
 export FXI_BUMP_PITCH     = 40
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+# SPARE CELLS
+# Inserted before global placement and fixed. The general grid has three
+# rows a band and columns 13.4 um apart, which puts a group within 15 um of
+# every site of the member bands. Each regfile pin channel has 8 buffers at
+# each end, and the register port pins 8 groups of 14, for the 112-buffer
+# repair recorded there.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FXI_FLOW_DIR)/spares.tcl
+export FXI_SPARE_PITCH_X          = 13.4
+export FXI_SPARE_ROWS_PER_BAND    = 3
+export FXI_SPARE_CHANNEL_BUFFERS  = 8
+export FXI_SPARE_PORT_GROUPS      = 8
+export FXI_SPARE_PORT_BUFFERS     = 14
+export FXI_SPARE_MAX_TIE_LOADS    = 32
+
+# What the floorplan check asks of the spares: free buffers within the metal-
+# only ECO's reach of every regfile input pin and of the register port pins.
+export FXI_SPARE_REACH               = 20
+export FXI_SPARE_REGFILE_BUFFERS     = 16
+export FXI_SPARE_PORT_BUFFERS_NEEDED = 112
 
 # PLACEMENT
 export PLACE_DENSITY           = 0.60

@@ -53,3 +53,7 @@ for { set member 0 } { $member < 4 } { incr member } {
 set register_width 30.0
 set register_llx [expr { $ring_llx - $register_width }]
 set register_urx $ring_llx
+
+# REGFILE PIN CHANNELS
+# Free width in front of each regfile's west edge, which holds its pins.
+set pin_channel 4.0

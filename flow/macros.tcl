@@ -147,7 +147,6 @@ set rows [list $core_lly $row_height $dbu $m4_offset $m4_pitch]
 # Every memory has its pins on the left edge, so R0 faces them west.
 set cal_table_x [expr { $core_llx + 0.16 * $core_width }]
 set regfile_x [expr { $core_llx + 0.31 * $core_width }]
-set pin_channel 4.0
 set sub_table_x [expr { $core_llx + 0.69 * $core_width }]
 for { set member 0 } { $member < 4 } { incr member } {
   set centre [expr { ($band_top($member) + $band_bottom($member)) / 2.0 }]

@@ -12,6 +12,9 @@ gui::set_display_controls "Nets/Ground" visible false
 if { ![info exists ::env(FXI_PICTURE_ROUTING)] || !$::env(FXI_PICTURE_ROUTING) } {
   gui::set_display_controls "Shape Types/Routing/*" visible false
 }
+if { [info exists ::env(FXI_PICTURE_SPARES)] && $::env(FXI_PICTURE_SPARES) } {
+  select -type Inst -name spare_* -highlight 0
+}
 save_image -area $area -resolution 0.15 $::env(FXI_PICTURE)
 if { ![file exists $::env(FXI_PICTURE)] } {
   puts "ERROR: no picture written"

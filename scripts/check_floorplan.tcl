@@ -538,6 +538,170 @@ if { !$stitched } {
   pass "16 scan chains"
 }
 
+# SPARE CELLS
+# Every spare is fixed, outside the macros with their halo, the regfile pin
+# channels and the PLL ring, and neither a register nor SLVT. A free spare
+# has no output net and every input on its group's own TIELO.
+require_settings { FXI_MACRO_HALO FXI_SPARE_MAX_TIE_LOADS FXI_SPARE_REACH FXI_SPARE_REGFILE_BUFFERS FXI_SPARE_PORT_BUFFERS_NEEDED }
+set halo [um $::env(FXI_MACRO_HALO)]
+set keep_out [list [list "the PLL ring" $ring]]
+set regfiles {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  lappend keep_out [list "macro [$inst getName] with its halo" \
+    [list [expr { $x0 - $halo }] [expr { $y0 - $halo }] [expr { $x1 + $halo }] [expr { $y1 + $halo }]]]
+  if { [[$inst getMaster] getName] == "fakeregfile_128x64" } {
+    lappend keep_out [list "the pin channel of [$inst getName]" [list [expr { $x0 - [um $pin_channel] }] $y0 $x0 $y1]]
+    lappend regfiles $inst
+  }
+}
+
+set spares 0
+set free_buffers {}
+set misplaced {}
+set loose {}
+set forbidden {}
+set untied {}
+array set tie_loads {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] } {
+    continue
+  }
+  incr spares
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^spare_([0-9]+)_([0-9]+|tie)$} $name -> group member] } {
+    lappend forbidden "$name is not named spare_GROUP_INDEX or spare_GROUP_tie"
+    continue
+  }
+  if { [$inst getPlacementStatus] != "FIRM" } {
+    lappend loose "$name ($master) is [$inst getPlacementStatus]"
+  }
+  if { [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master] || [[$inst getMaster] isSequential] } {
+    lappend forbidden "$name is a register or latch ($master)"
+  }
+  if { [string match *_SL $master] } {
+    lappend forbidden "$name is SLVT ($master)"
+  }
+  set box [box_of [$inst getBBox]]
+  foreach area $keep_out {
+    if { [overlaps $box [lindex $area 1]] } {
+      lappend misplaced "$name ($master) [microns $box] in [lindex $area 0]"
+    }
+  }
+
+  set output_net ""
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set output_net [[$iterm getNet] getName]
+    }
+  }
+  if { $member == "tie" } {
+    if { $output_net != "spare_${group}_tielo" } {
+      lappend untied "$name drives [expr { $output_net == "" ? "nothing" : $output_net }], expected spare_${group}_tielo"
+    }
+    continue
+  }
+  if { $output_net != "" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getName] != "spare_${group}_tielo" } {
+      lappend untied "$name/[[$iterm getMTerm] getName] is on [expr { $net == "NULL" ? "no net" : [$net getName] }], expected spare_${group}_tielo"
+    } else {
+      incr tie_loads($group)
+    }
+  }
+  if { [regexp {^BUFx(2|4f)_} $master] } {
+    lassign $box x0 y0 x1 y1
+    lappend free_buffers [list [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]]
+  }
+}
+foreach group [array names tie_loads] {
+  if { $tie_loads($group) > $::env(FXI_SPARE_MAX_TIE_LOADS) } {
+    lappend untied "group $group ties $tie_loads($group) inputs to one TIELO, at most $::env(FXI_SPARE_MAX_TIE_LOADS) are allowed"
+  }
+}
+if { $spares == 0 } {
+  fail "no spare cells"
+} else {
+  foreach { list message } [list $loose "spare cells not fixed" $misplaced "spare cells in a keep-out area" \
+      $forbidden "spare cells of a forbidden kind or name" $untied "spare inputs or ties wrong"] {
+    if { [llength $list] > 0 } {
+      fail_with_examples "[llength $list] $message" $list
+    }
+  }
+  if { [llength $loose] + [llength $misplaced] + [llength $forbidden] + [llength $untied] == 0 } {
+    pass "$spares spare cells fixed, tied and outside the keep-out areas, [llength $free_buffers] free spare buffers"
+  }
+}
+
+# SPARE REACH
+# Free spare buffers within reach of each regfile input pin and of the
+# register port pins, centre to centre.
+set reach [um $::env(FXI_SPARE_REACH)]
+proc buffers_near { x y buffers reach } {
+  set count 0
+  foreach buffer $buffers {
+    if { hypot([lindex $buffer 0] - $x, [lindex $buffer 1] - $y) <= $reach } {
+      incr count
+    }
+  }
+  return $count
+}
+set fewest ""
+foreach regfile $regfiles {
+  foreach iterm [$regfile getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] == "CLOCK" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lassign [box_of [$iterm getBBox]] x0 y0 x1 y1
+    set count [buffers_near [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }] $free_buffers $reach]
+    if { $fewest == "" || $count < [lindex $fewest 0] } {
+      set fewest [list $count "[$regfile getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+}
+if { $fewest == "" } {
+  fail "no regfile input pins found"
+} elseif { [lindex $fewest 0] < $::env(FXI_SPARE_REGFILE_BUFFERS) } {
+  fail "[lindex $fewest 0] free spare buffers within $::env(FXI_SPARE_REACH) um of [lindex $fewest 1], at least $::env(FXI_SPARE_REGFILE_BUFFERS) needed"
+} else {
+  pass "at least [lindex $fewest 0] free spare buffers within $::env(FXI_SPARE_REACH) um of every regfile input pin ([lindex $fewest 1])"
+}
+
+set port_pins 0
+array set near_ports {}
+foreach bterm [$block getBTerms] {
+  if { ![string match reg_* [$bterm getName]] } {
+    continue
+  }
+  incr port_pins
+  lassign [box_of [$bterm getBBox]] x0 y0 x1 y1
+  set x [expr { ($x0 + $x1) / 2 }]
+  set y [expr { ($y0 + $y1) / 2 }]
+  foreach buffer $free_buffers {
+    if { hypot([lindex $buffer 0] - $x, [lindex $buffer 1] - $y) <= $reach } {
+      set near_ports([join $buffer ,]) 1
+    }
+  }
+}
+set port_buffers [llength [array names near_ports]]
+if { $port_pins == 0 } {
+  fail "no register port pins found"
+} elseif { $port_buffers < $::env(FXI_SPARE_PORT_BUFFERS_NEEDED) } {
+  fail "$port_buffers free spare buffers within $::env(FXI_SPARE_REACH) um of the register port pins, at least $::env(FXI_SPARE_PORT_BUFFERS_NEEDED) needed"
+} else {
+  pass "$port_buffers free spare buffers within $::env(FXI_SPARE_REACH) um of the $port_pins register port pins"
+}
+
 } message] } {
   puts "ERROR: $message"
   exit 1
