@@ -54,6 +54,8 @@ ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) check-xcheck
 	tests/cases/xcheck/unreset_tx_valid.sh
+	$(MAKE) check-memory-clocks
+	$(MAKE) check-memory-clocks-negative
 
 # The early sign-off runs beside the checks on the placed database.
 ci-flow:
@@ -73,6 +75,14 @@ ci-flow:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
+# The bench's own RTL build binds a check to each of the 32 memory clock
+# gates, which sign-off's bench may not reach, and repeats its runs with the
+# memory_clocks run added.
+.PHONY: check-memory-clocks check-memory-clocks-negative
+
+check-memory-clocks:
+	tb/memory_clock_sim.sh --threads $(THREADS)
+
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
@@ -90,6 +100,10 @@ check-xcheck:
 check-negative:
 	tests/cases/xcheck/unreset_tx_valid.sh
 	python3 tests/cases/scan/broken_chain.py
+	$(MAKE) check-memory-clocks-negative
+
+check-memory-clocks-negative:
+	tests/cases/bench/open_memory_gate.sh
 
 # SIGN-OFF
 # From a clean checkout: the flow to the GDS, the hand-off views, the sign-off

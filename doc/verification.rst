@@ -1,7 +1,7 @@
 Dinajpur-FXI verification
 =========================
 
-The top-level testbench ``dinajpur_fxi_tb`` drives the unit only through its ports and checks every output cycle against a reference model written from the Dinajpur-FXI specification and the Dinajpur-FXI interface notes. It instantiates the design once as ``dut`` with its default parameters, uses no DPI, writes no files, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs.
+The top-level testbench ``dinajpur_fxi_tb`` drives the unit only through its ports and checks every output cycle against a reference model written from the Dinajpur-FXI specification and the Dinajpur-FXI interface notes. It instantiates the design once as ``dut`` with its default parameters, uses no DPI, writes no files, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that hangs. The gated memory clocks cannot be seen at the ports, so our own RTL build of the same bench adds a check inside the design (Memory clock check below).
 
 Testbench and model
 -------------------
@@ -19,6 +19,8 @@ Testbench and model
      - bench procedures and runs, as a class that drives the ports through an interface
    * - ``tb/fxi_tb_if.sv``, ``tb/dinajpur_fxi_tb.sv``
      - port interface, clocks, design instance, input drive and cycle hooks
+   * - ``tb/fxi_memory_clock_check.sv``, ``tb/fxi_kit_models.sv``, ``tb/memory_clock_sim.sh``
+     - memory clock check and its bindings, models of the two kit cells in the RTL, and the script of our own RTL build (not in sign-off's bench)
 
 The bench class writes every input into the interface, and a process in the bench top copies the values onto the design's inputs in the same time step, so the inputs change exactly where the class writes them. The design's inputs are driven from module scope because Verilator 5.046 did not always re-evaluate continuous logic after a write through a virtual interface, which left the address decode of the netlist stale. The PLL model's lock override is driven the same way. Outputs are read through the interface.
 
@@ -111,15 +113,36 @@ The workload prints these figures:
    * - ``cycles``
      - core cycles of traffic
 
+Memory clock check
+------------------
+
+Each of the 32 memory clock pins has a clock gate of its own (Dinajpur-FXI specification, Clocking, Memory clock gates). The macro's own enable still decides what the macro does, so a wrong gate enable changes nothing at the ports, only power. ``fxi_memory_clock_check`` is bound into every ``fxi_regfile_128x64`` twice (``u_write_gate`` with ``wen_in`` and ``wclk``, ``u_read_gate`` with ``ren_in`` and ``rclk``) and into every ``fxi_table_64x28`` once (``u_gate`` with ``ce_in`` and ``clk``). At each rising edge of the ungated core clock at the wrapper it takes the macro's enable pin and ``scan_en`` as driven at the top, and up to the falling edge it counts the rising edges at the macro's clock pin. The pin must rise exactly once in a cycle whose enable or ``scan_en`` is high, never in any other cycle, and never while the core clock is low. A failure is reported like every other mismatch of the bench, with the gate's instance and the cycle of its clock, for example::
+
+   315.773 ns test=memory_clocks MISMATCH memory clock dinajpur_fxi_tb.dut.u_member0.u_delay_line.g_regfile[0].u_regfile.u_read_gate: 1 rising edges in its cycle 1, with enable 0 and scan_en 0
+
+The check runs in RTL only. Sign-off's bench may not reach inside ``dut``, and its design check failed a trial bench with one hierarchical reference to a table's gated clock (``bench/inside``). The check is therefore bound only in our own build, and is not part of the bench that sign-off runs on the RTL or on the netlists, which have no wrappers to bind to in any case. ``make check-memory-clocks`` runs ``tb/memory_clock_sim.sh``, which builds the bench with Verilator from the files of ``design.json``, adds the check and models of the clock gate and the AO22 of the clock muxes (written from their functions), and then runs every run of ``design.json`` and one more, ``memory_clocks``. Each run must end with ``BENCH PASS``, with all 32 checks bound (``+memory_clocks=32``). The build takes about 27 s and the 13 runs about 10 s on 4 threads.
+
+At the end of every run the bench prints for each gate the cycles checked, the cycles with the enable high, those with the pin held low, those in shift and the failures. A clock that saw no edge fails the run. The runs of ``design.json`` do not exercise every gate, because ``lock``, ``multiframe``, ``rules``, ``registers`` and ``lock_dip`` keep every member at DELAY 0 and ``workload`` keeps member 0 there, so no read clock of those members may run. They are held to the rule above cycle by cycle, and the ``memory_clocks`` run is held to the counts.
+
+- Traffic on all four members at DELAY 5, 45, 85 and 125 until multiframe lock and three frames more, with a substitute entry written and a decoded calendar entry read on each member.
+- Both resets asserted in function mode, then ``test_mode`` high and ``scan_en`` high for 100 ``test_clk`` cycles while the resets are held, so every memory enable is low and only ``scan_en`` can open the gates. The clock muxes switch while both of their clocks are low.
+- Function mode again, the reset values of the core registers and traffic at the reset settings.
+
+Every one of the 32 gates must have at least one cycle with its enable high, one with its pin held low and exactly 100 cycles in shift. In the run of the present bench the regfile write clocks had 6,217 to 6,252 enabled cycles out of 16,523, the read clocks 4,239 to 4,376, and the tables 7 to 34. Over the 13 runs the check judged about 16 million gate cycles.
+
+Shift is covered only as far as the memory clocks go. The bench holds both resets through it, and the scan chains, which the RTL does not have, are left to the scan simulation.
+
+``make check-memory-clocks-negative`` runs ``tests/cases/bench/open_memory_gate.sh``, which ties the enable of ``u_read_gate`` high in a copy of the RTL, so the read clock of every regfile runs in every cycle. The ``memory_clocks`` run must then fail on the read gates and on nothing else. It did, with 145,293 mismatches, all from the read gates and the first in cycle 1, and none from the bench's data checks. The case takes about 30 s.
+
 Gate-level simulation
 ---------------------
 
-Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same.
+Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs.
 
 Mutants
 -------
 
-The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. With the memory clock gates of release 1.4 the draw moved a little (runs/release_1_4.rst), and the same bench caught 30 of 30 and 19 of 20 in the release run of 48e0631 and in ``signoff run --release`` at 2e7808d, 101 again the only survivor. Each survivor of release 1.2 is answered as follows.
+The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. With the memory clock gates of release 1.4 the draw moved a little (runs/release_1_4.rst), and the same bench caught 30 of 30 and 19 of 20 in the release run of 48e0631 and in ``signoff run --release`` at 2e7808d, 101 again the only survivor. The bench with the memory clock check and the ``memory_clocks`` run gave the same figures (``signoff run --only lock,design,bench,coverage,mutants``), and its 12 runs printed the same entry counts and figures as before, so the workload's stimulus is unchanged. Each survivor of release 1.2 is answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +169,7 @@ Not checked
 -----------
 
 - ``tx_data`` in a cycle with both valids low, which the specification leaves undefined.
-- ``scan_out`` and shift mode, which the scan simulation covers.
+- ``scan_out`` and shift mode, which the scan simulation covers, apart from the memory clocks in shift (Memory clock check).
 - The contents of the tables before they are written.
 - PLL_DIV 2 to 7 and 9. The runs use 10, 8 and 1.
 - At PLL_DIV 1, the joint reset sweep and the requests held through a management reset. At any divider but 10 a management reset also resets the core domain, so both reduce to the management reset cuts that ``low_divider`` makes.
@@ -160,6 +183,6 @@ This fault passes every run, and it stays listed.
 
 - A fault that clears the held address, write flag and write data at a management reset. No stimulus at the ports can tell it from the design. At PLL_DIV 10 the core copies the held words within 3 core cycles (2.8 ns) of the request, and a management reset acts 4 ns after it at the earliest, even one shorter than its minimum. At every other divider the same reset returns PLL_DIV to 10, and the relock resets the core domain, which returns every core register to its reset value whether the cut access completed or not. Only a table write outlasts that reset, and the interface lets a write cut by a core reset land or not. A build with this fault, made by hand outside the mutants check, passed ``mgmt_reset``, ``core_reset``, ``lock_dip``, ``registers``, ``core_reset_phase``, ``mgmt_reset_phase`` and ``low_divider``.
 
-Found by reasoning for release 1.4, not run as a fault: a memory clock gate whose enable is held at 1 runs its macro's clock in every cycle, as in release 1.3. The macro's own enable pin still decides what the macro does, so nothing at the ports changes and no run can catch it. Only power shows it, about 2.8 mW for each pin held open, which sign-off's power figure and its goal of 115 mW see only in sum. A gate held at 0 stops its macro, which changes the data at the ports in every run with traffic through a nonzero delay or a table access; that case was not run as a fault either. The bench is the locked bench of release 1.3, so no check on the gated clocks' activity was added. A later bench could count the edges at each macro clock pin against the cycles with its enable high.
+A memory clock gate whose enable is held at 1 was listed here for release 1.4, because the macro's own enable pin still decides what the macro does and nothing at the ports changes. Only power showed it, about 2.8 mW for each pin held open. The memory clock check now catches it in our own RTL build (``open_memory_gate.sh`` above), but sign-off's bench, which may not look inside the design, still cannot. A gate held at 0 stops its macro. Run once by hand with the enable of ``u_read_gate`` tied low, it failed the data checks of ``workload``, ``delay``, ``core_reset``, ``mgmt_reset``, ``core_reset_phase``, ``mgmt_reset_phase`` and ``low_divider`` (nothing sent where an entry was due), besides the memory clock check. The five runs that keep every member at DELAY 0 passed, the memory clock check included, because no read enable rises in them.
 
 The bridge's retry path and its tag check were listed here until release 1.2. The management resets of one cycle in ``low_divider`` now reach both: a build that drops the tag check fails that run by answering the next read with the response of the cut one.
