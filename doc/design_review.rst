@@ -218,3 +218,48 @@ The plan for the memory clock gates of release 1.4 (Dinajpur-FXI specification, 
      - medium
      - The specification gives the enabled share and the saving per macro port, the estimate of about 111 mW, and the dependence of the 115 mW goal on member 0 at DELAY 0 in the bench.
      - signoff ``power`` on the workload, with the goal ``power_mw`` at most 115 in ``signoff/dinajpur_fxi.toml``, and the per-instance macro power in the release 1.4 record. The release run of 48e0631 read 100.7 mW, 71.0 mW of it in the macros
+
+Release 1.5 review
+------------------
+
+The plan for spare cells and a metal-only ECO path of release 1.5 (Dinajpur-FXI specification, Floorplan, Spare cells, and Engineering changes) was reviewed before the change. Its six findings continue this table's numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - A spare ``SDFH`` placed before global placement is taken by the scan stitch, which stops because its SE is on a tie net and not on ``scan_en``. With the stitch bypassed, the clock and capture-hold checks, which walk every register, fail on about 100 register clock pins with no clock. SDF cells are also on the flow's dont-use list.
+     - high
+     - No spare flop. An ECO that needs a new register needs a base-layer change, and the specification says so.
+     - the floorplan check in CI (a spare register fails it, seen on ``make_bad_spares.tcl``), CI's flow through global placement with the spares in (16 scan chains), and ``make check-final`` on the release database
+   * - DR-31
+     - The ECO starts from a database that already holds the spares, and a metal-only ECO rewires a spare without moving it or changing its cell. ``base_layers`` compares cell and place only, so no spare shows as a change, and an exception for the spares would fail as one that matches no change.
+     - medium
+     - The ECO configuration keeps ``base_layers``, ``pins`` and ``outline`` with no exception, so a spare that moves or changes cell fails.
+     - the metal-only ECO trial's sign-off run of ``signoff/dinajpur_fxi_eco.toml`` with its frozen check
+   * - DR-32
+     - The Closure record gives three trials of routing only the changed nets. A 112-buffer repair and a 1-buffer repair both stopped with DRT-1231 on scan pins of untouched nets, 28 um from any new cell, after each pass of the router had walked the whole die and left 913 to 985 markers. Keeping the router's patch shapes, the plan's only new point, is what the ECO stage already does.
+     - high
+     - The ECO route stays the full route from the kept guides. A changed-nets route is tried only with a new diagnosis of DRT-1231 and claimed only after a trial of its own that passes. The route time stays open.
+     - the metal-only ECO trial's routing check and the ECO record's figure of nets rerouted
+   * - DR-33
+     - A grid that avoids macros, halos and pin channels leaves the regfile data pins 15 to 17 um from the nearest allowed point. The worst FF hold endpoint has been a regfile ``wdata_in`` pin, and a memory input takes two or three hold buffers, so about seven in eight pins would have no spare within 20 um. The one register-port repair on record took 112 buffers for 34 outputs, and the area within 20 um of those pins holds about three general groups, about 20 buffers.
+     - high
+     - Buffer-only groups at both ends of every regfile pin channel, and groups for a repair of the recorded size at the register port pins.
+     - the floorplan check's count of free spare buffers within 20 um of every regfile input pin (at least 16) and of the register port pins (at least 112) on the placed database, seen to fail on ``make_bad_spares.tcl``, and the metal-only ECO trial
+   * - DR-34
+     - The ECO stage swaps a slew violator's driver to its SLVT twin in place, and its repair resizes cells. An RVT cell that becomes SLVT at the same place changes the threshold implant, so the frozen check reports it as gone and new, and no spare is SLVT. One added load on a long framer net is enough to trigger the swap, so the ECO would become a base-layer change without saying so.
+     - high
+     - In metal-only mode the ECO stage neither resizes nor swaps threshold. It repairs by buffering alone and stops with the cell and place where buffering cannot fix a violation.
+     - the frozen check of the metal-only ECO trial (``base_layers``, no exception)
+   * - DR-35
+     - The group first listed holds 17 cells and about 1.84 um2, so 100 groups take 184 um2, 2.15% of the 8,547.7 um2 of standard cells, beyond the record's 2% band. Utilization rises by about 0.8 points, within the 3-point tolerance.
+     - low
+     - The specification gives the group's corrected size (16 cells with the tie, 1.47 um2), and ``runs/signoff.csv`` is renewed with ``--record`` at release.
+     - the record check of the release run

@@ -331,3 +331,54 @@ The RTL of commit 34580ed is the freeze candidate. One change followed it, for a
 The tree, the hold repair and routing add cells inside this outline, to 59.3% of the core in the routed design.
 
 Four member bands lie above the PLL ring, member 0 at the north. Each holds its receive pins on the west and its transmit pins on the east, in the same rows, and both pin groups are about 39 um tall, from y = 40 um up. Inside a band, from west to east, are the receive registers and framer, the decoded calendar table, the three regfiles side by side with a pin channel in front of each, the read registers, the rule bank and substitute table, the apply and CRC stages and the transmit registers. The PLL takes the south-east corner inside its ring. The register block, bridge, skew monitor and management domain sit west of it next to the register pins.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a change after they are frozen can be made in metal alone. ``flow/spares.tcl`` inserts them after the floorplan and before global placement, places them fixed and marks them and their tie nets don't-touch, so the placer works around them and the resizer leaves them alone. A point that falls in a keep-out area is dropped and never moved into it. The keep-out areas are every macro with its 1 um halo, the 4 um pin channel in front of each regfile and the PLL ring (the 5 um keep-out around the PLL).
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - group
+     - cells
+     - where
+     - count
+   * - general
+     - 4 BUFx2, 2 BUFx4f, 2 INVx2, 2 NAND2x1, 2 NOR2x1, 1 AOI22x1, 1 OAI21x1, 1 XOR2x1 and a TIELOx1 (16 cells, 1.47 um2), LVT or RVT
+     - a grid with columns 13.4 um apart and rows on the band edges and at thirds of a band (12.6 um), columns twice as far apart south of the bands
+     - 99
+   * - channel
+     - 8 BUFx2 (RVT) and a TIELOx1
+     - both ends of every regfile pin channel, in the first rows beyond the halo
+     - 24
+   * - register port
+     - 14 BUFx2 (RVT) and a TIELOx1
+     - spread along the register port pins, 1 to 2 um above the core's south edge
+     - 8
+
+The general cells are the functions that synthesis and the repairs use, in the data path's thresholds. Their groups alternate LVT and RVT like a checkerboard, and no spare is SLVT. Each group is laid out in two rows at the nearest free sites, at most 1 um from its grid point, and every point of the member bands outside the keep-out areas lies within 14.2 um of a general group. Hold repairs on this block land at the regfile inputs and the register port pins, where the grid cannot reach, so the buffer-only groups there carry the hold repair's own cell (``BUFx2_ASAP7_75t_R``). With the channel groups, 17 free spare buffers or more lie within 20 um of every regfile input pin, and with the register port groups 134 lie within 20 um of the register port pins, for a repair of the size recorded there (112 buffers for 34 outputs).
+
+In all there are 131 groups with 1,920 cells and 169.3 um2, 2.0% of the standard-cell area, and utilization at placement rises from 56.3% to 57.1%. The outline does not change.
+
+- Names. Every spare is ``spare_G_N`` and its group's tie cell ``spare_G_tie``, where ``G`` is the group's index. The tie net is ``spare_G_tielo``.
+- Ties. Every spare input is held low by its group's own TIELO, and spare outputs are left open. A general group ties 25 inputs to one TIELO. The Liberty gives the tie cell no capacitance or fanout limit, so the flow allows at most 32.
+- No spare flop. A spare flop would be an SDF cell, which the scan stitch takes into a chain, and a flop with a tied clock fails the clock and capture checks, which walk every register. An ECO that needs a new register therefore needs a base-layer change.
+- Checks. The floorplan check fails on a spare that is not fixed, stands in a keep-out area, is a register or SLVT, or has an input off its tie. It also fails when fewer than 16 free spare buffers lie within 20 um of a regfile input pin, or fewer than 112 within 20 um of the register port pins.
+
+The spare cells have open outputs and constant inputs, so they are unobservable. Sign-off's equivalence and structure checks passed on the placed netlist with the spares.
+
+Engineering changes
+-------------------
+
+The flow ends with an ECO stage, which repairs what the extracted routed database still misses and is then finished like the routing stage (``flow/eco.tcl``). In the base flow it may buffer, resize and swap a slew violator's driver to SLVT, since the base layers are not frozen yet. Once they are, a change must be made in metal alone, and the stage then runs in its metal-only mode (``FXI_ECO_MODE=metal``) on a copy of the routed release database.
+
+- The metal-only mode never resizes a cell and never swaps one to another threshold, since either changes the base layers. It repairs hold with buffers, and setup only by rebuffering and load splitting.
+- Each cell that the repair adds is mapped onto the nearest free spare of the same function and equal or larger drive within 20 um of where the repair placed it, of the same threshold where one is in reach. The spare's inputs leave the tie net for the added cell's nets, its output takes the added cell's output net, and the added cell is removed. The design is then timed again from the spares' places, for up to three rounds.
+- The stage stops, naming the cell and its place, on an added cell that finds no spare in reach, and on a violation that buffering cannot fix. A metal-only ECO therefore never becomes a base-layer change without saying so.
+- It keeps the fill and moves no cell, and it fails if any cell of the start database changed cell or place.
+- Routing after the ECO is the stage's full route of every signal net from the kept guides, the only ECO route that has finished with no marker on this block. Routing only the changed nets stopped with DRT-1231 in three trials (Closure record, ECO stage). It is tried again only with a new diagnosis of that stop, and claimed only after a trial of its own that passes.
+- The stage writes a record of the cells that the repair wanted, the spares used and their distances, the nets routed again, the route time and the slack before and after.
+
+An ECO has its own sign-off configuration (``signoff/dinajpur_fxi_eco.toml``). It includes the same limits and shared settings as the base configuration, reads the ECO's own flow variants, and has a ``[frozen]`` table whose start is a copy of the base release database and whose keep list holds ``base_layers``, ``pins`` and ``outline`` with no exception, so a spare that moves or changes cell fails. Its own goals are the trial's hold at FF. An ECO with an RTL change carries it as a patch in ``eco/``. ``make eco-metal`` applies every ``eco/*.patch`` to a copy of ``rtl/`` and ``tb/``, synthesizes the patched RTL and points the ECO configuration's design file and equivalence at it. With no patch the netlist is the base's.
+

@@ -21,14 +21,33 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "routed: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
 
+set metal [eco_metal_mode]
+if { $metal } {
+  file delete $::env(REPORTS_DIR)/5_4_eco_metal.rpt
+  eco_record "metal-only ECO of $::env(RESULTS_DIR)/5_route.odb, setup margin $::env(FXI_ECO_SETUP_MARGIN) ps,\
+    hold margin $::env(FXI_ECO_HOLD_MARGIN) ps, flow SDC (function, sign-off hold uncertainty)"
+  foreach corner { slow fast } {
+    set scene [sta::find_scene $corner]
+    eco_record [format "before the ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
 # SLEW
 # A driver whose net breaks the slew limit is swapped to its SLVT twin,
-# which has the same footprint and pins, so no wire changes.
+# which has the same footprint and pins, so no wire changes. A swap changes
+# the threshold implant, so the metal-only mode leaves slew to the repair.
 with_output_to_variable slew_report { report_check_types -max_slew -violators }
 set swaps {}
 set unswapped 0
 foreach line [split $slew_report "\n"] {
   if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name] } {
+    continue
+  }
+  if { $metal } {
+    puts "note: slew violation at $pin_name, left to buffering"
+    incr unswapped
     continue
   }
   set inst [$block findInst [file dirname $pin_name]]
@@ -81,12 +100,20 @@ if { $cap_violations > 0 } {
 set repair_file $::env(RESULTS_DIR)/5_4_eco_repair.txt
 file delete $repair_file
 if { [llength $reasons] == 0 } {
-  puts "no timing repair needed"
+  if { $metal } {
+    eco_record "no timing repair needed"
+  } else {
+    puts "no timing repair needed"
+  }
   exit
 }
 set stream [open $repair_file w]
 foreach reason $reasons {
-  puts "repair: $reason"
+  if { $metal } {
+    eco_record "repair: $reason"
+  } else {
+    puts "repair: $reason"
+  }
   puts $stream $reason
 }
 close $stream

@@ -16,11 +16,20 @@ foreach corner { slow fast } {
 }
 
 # RESULT
+set metal [eco_metal_mode]
+set lines {}
 foreach corner { slow fast } {
   set scene [sta::find_scene $corner]
-  puts [format "after the ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+  lappend lines [format "after the ECO, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
     [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
-puts "after the ECO: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold violations,\
+lappend lines "after the ECO: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold violations,\
   [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+foreach line $lines {
+  if { $metal } {
+    eco_record $line
+  } else {
+    puts $line
+  }
+}

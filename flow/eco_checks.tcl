@@ -9,6 +9,26 @@ proc eco_signoff_hold_uncertainty {} {
   set_clock_uncertainty -hold 8 $memory_clock_pins
 }
 
+# FXI_ECO_MODE=metal changes wires and vias only: every repair is mapped
+# onto a spare cell, and no cell of the base layers changes or moves.
+proc eco_metal_mode {} {
+  if { ![info exists ::env(FXI_ECO_MODE)] || $::env(FXI_ECO_MODE) in {"" default} } {
+    return 0
+  }
+  if { $::env(FXI_ECO_MODE) ne "metal" } {
+    error "FXI_ECO_MODE must be default or metal, not $::env(FXI_ECO_MODE)"
+  }
+  return 1
+}
+
+# The metal-only record gathers the stage's own lines from its sessions.
+proc eco_record { line } {
+  puts $line
+  set stream [open $::env(REPORTS_DIR)/5_4_eco_metal.rpt a]
+  puts $stream $line
+  close $stream
+}
+
 proc eco_wired_nets { block } {
   set names {}
   foreach net [$block getNets] {

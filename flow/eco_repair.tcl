@@ -9,6 +9,7 @@ est::set_parasitics_src detailed_routing
 set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin $::env(FXI_ECO_SETUP_MARGIN)
 set hold_margin $::env(FXI_ECO_HOLD_MARGIN)
+set metal [eco_metal_mode]
 
 foreach corner { slow fast } {
   puts [format "before, %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
@@ -32,7 +33,10 @@ proc net_pins { net } {
   return [lsort $pins]
 }
 
-remove_fillers
+# The metal-only mode keeps the fill, which is part of the base layers.
+if { !$metal } {
+  remove_fillers
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -51,57 +55,63 @@ set wired_before [eco_wired_nets $block]
 # estimates, and only where a limit is broken.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-if { $design_violations > 0 } {
-  est::set_parasitics_src placement
-  repair_design -verbose
-  est::set_parasitics_src detailed_routing
+if { $metal } {
+  source $::env(FXI_FLOW_DIR)/eco_metal.tcl
+} else {
+  set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
+  if { $design_violations > 0 } {
+    est::set_parasitics_src placement
+    repair_design -verbose
+    est::set_parasitics_src detailed_routing
+  }
+  repair_timing -setup -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # LEGALIZATION
 # Cells that the repair left as they were are locked, so that only new and
 # resized cells move and no other wire needs routing again.
-set locked {}
-set added 0
-set resized 0
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $cells_before $name] } {
-    incr added
-    continue
+if { !$metal } {
+  set locked {}
+  set added 0
+  set resized 0
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] } {
+      incr added
+      continue
+    }
+    if { [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] } {
+      incr resized
+      continue
+    }
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if { [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] } {
-    incr resized
-    continue
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+  check_placement
 
-set moved 0
-dict for {name cell} $cells_before {
-  set inst [$block findInst $name]
-  if { $inst == "NULL" } {
-    continue
+  set moved 0
+  dict for {name cell} $cells_before {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      continue
+    }
+    if { [lrange $cell 1 2] ne [$inst getLocation] } {
+      incr moved
+    }
   }
-  if { [lrange $cell 1 2] ne [$inst getLocation] } {
-    incr moved
-  }
+  set removed [expr { [dict size $cells_before] + $added - [llength [$block getInsts]] }]
+  puts "repair: $added cells added, $resized resized, $removed removed, $moved moved"
 }
-set removed [expr { [dict size $cells_before] + $added - [llength [$block getInsts]] }]
-puts "repair: $added cells added, $resized resized, $removed removed, $moved moved"
 
 # REROUTING
 # Every net whose pins changed or moved loses its wires, and the incremental
@@ -132,8 +142,31 @@ foreach name $wired_before {
     incr gone
   }
 }
-puts "repair: [llength $rerouted] nets routed again, $new_nets new nets, $gone wired nets removed"
+# A tie net whose spares were all taken keeps only its driver, and so no
+# wire.
+if { $metal } {
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      incr gone
+    }
+  }
+  eco_record "repair: [llength $rerouted] nets routed again, $new_nets new nets, $gone wired nets removed or left with one pin"
+  foreach name $rerouted {
+    eco_record "routed again: $name"
+  }
+} else {
+  puts "repair: [llength $rerouted] nets routed again, $new_nets new nets, $gone wired nets removed"
+}
 global_route -end_incremental
+
+# FXI_ECO_SKIP_ROUTE stops a trial of the metal-only mode here, with the
+# mapped design unrouted, since the route takes about two hours.
+if { $metal && [info exists ::env(FXI_ECO_SKIP_ROUTE)] && $::env(FXI_ECO_SKIP_ROUTE) } {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  eco_record "routing skipped, unrouted database 5_4_eco_unrouted.odb"
+  exit
+}
 
 # DETAILED ROUTING
 # Every signal net is routed again from its guides: the unchanged nets keep
@@ -170,13 +203,19 @@ proc route_eco { tag } {
   tee -file $::env(LOG_DIR)/5_5_eco_${tag}.log $command
 }
 
+set route_start [clock seconds]
 route_eco route
 
 # ANTENNAS
+# Diodes are new cells, so the metal-only mode repairs with jumpers alone.
 set failures {}
 set antenna_report $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if { [check_antennas -report_file $antenna_report] } {
-  repair_antennas
+  if { $metal } {
+    repair_antennas -jumper_only
+  } else {
+    repair_antennas
+  }
   route_eco antenna_route
   if { [check_antennas -report_file $antenna_report] } {
     lappend failures "antenna violations remain ($antenna_report)"
@@ -186,10 +225,17 @@ if { [check_antennas -report_file $antenna_report] } {
   set drc_report $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
 }
 
+if { $metal } {
+  set route_time [expr { [clock seconds] - $route_start }]
+  eco_record [format "route: %d h %02d min from the kept guides" [expr { $route_time / 3600 }] [expr { $route_time % 3600 / 60 }]]
+}
+
 # FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+if { !$metal } {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
 
 # CHECKS
 lappend failures {*}[eco_routing_failures $block $drc_report $::env(REPORTS_DIR)/5_route_drc.rpt \
