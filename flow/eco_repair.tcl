@@ -160,6 +160,21 @@ if { $metal } {
 }
 global_route -end_incremental
 
+# NO CHANGE
+# A repair that changed no net, as for a slew miss at a pin that a port
+# drives, leaves every wire as it was, so the fill goes back and nothing is
+# routed again.
+if { [llength $rerouted] == 0 && $new_nets == 0 && $gone == 0 } {
+  if { !$metal } {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+  }
+  puts "repair: no net changed, the routing stays as it was"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
 # FXI_ECO_SKIP_ROUTE stops a trial of the metal-only mode here, with the
 # mapped design unrouted, since the route takes about two hours.
 if { $metal && [info exists ::env(FXI_ECO_SKIP_ROUTE)] && $::env(FXI_ECO_SKIP_ROUTE) } {
