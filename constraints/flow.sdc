@@ -9,6 +9,16 @@ source $::env(FXI_ROOT)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# TEST MODE
+# test_mode is held the same way, so its port wire ran unbuffered from the
+# north edge to the clock mux selects in the south strip. With the spare
+# cells in, the candidate run of 9e77487 missed the 320 ps slew limit there
+# at SS (343 ps at u_mgmt_clk_mux/u_cell/B2). It is set free for the port
+# buffer and the repair, and kept out of timing repair, as it is static in
+# both modes.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 # SCAN INPUTS
 # func holds scan_in by case analysis as well, which would leave the ports
 # without a buffer and the first hop of each chain without hold repair. The
