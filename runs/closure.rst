@@ -221,6 +221,19 @@ Release run figures
 
 Setup at SS fell from +111.3 to +79.5 ps with the slew margin's buffers and the later RTL; it still holds the specification's 941 ps with margin.
 
+Changed-nets route with the stored access points
+------------------------------------------------
+
+Before release 1.5 we looked once more for a cause of DRT-1231, since a metal-only ECO adds no cell and moves none, and every pin's access point is already stored in the routed database. The idea was that the router redoes pin access over the whole die in an ECO session and that ``detailed_route -no_pin_access`` would reuse the stored points. On a scratch copy of release 1.4's routed database (2e7808d), two hold buffers were bypassed and one net given a driver 18.6 um away, three nets routed again, and the router run with ``-no_pin_access`` on 4 threads.
+
+- A fresh pin access on that database gives the same preferred access point and pattern as the stored one on every one of its 200,726 connected pins, so the option only saves the 11.5 minutes of pin access.
+- The route still walked the whole die. Its first pass took 32.5 minutes to reach 60% at 20.8 GB, with 320 markers by then and no DRT-1231, and it was stopped there, as was a repeat that the memory guard stopped beside a release run.
+- The router's own check on an unchanged 40 x 60 um corner of the routed database reports 56 spacing and end-of-line markers, 50 of them on one net, the same before fill. The routing stage's report is empty, so the ECO's search and repair starts from markers that the database already holds, which fits the 913 to 985 markers of the earlier trials. Whether the shapes change on writing or the check judges differently was not settled.
+- In the router's source, DRT-1231 means that none of a pin's access points falls inside the routing tile being worked, not that the pin has none, which fits stops on untouched pins near tile edges during search and repair.
+- A bypassed buffer's output net left with only its driver stops the router at once (DRT-0222), so such a net must be removed.
+
+No route finished, so no changed-nets route is claimed, and the ECO stage keeps its full route from the kept guides.
+
 What was not run
 ----------------
 

@@ -146,3 +146,23 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 58,592 (sign-off's placed cells)
      - 8,548
+   * - (judge of the spare cells)
+     - 99bf6e8
+     - global routing in the project's checkout, to judge the spare cells before the candidate run (runs/release_1_5.rst); its CTS database equals the candidate's
+     - +79.9 (flow's SDC, global-route parasitics)
+     - 0
+     - +9.8 (flow's SDC)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+   * - :doc:`release_1_5` (candidate)
+     - 9e77487
+     - detailed routing, stopped in the ECO stage's route of a repair that changed nothing; sign-off's placement, electrical, slack and clocks checks on the routed database (electrical failed on the ``test_mode`` wire, 343 ps against 320 ps)
+     - +102.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 60,639 (sign-off's placed cells, 1,920 spares)
+     - 8,724

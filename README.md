@@ -4,11 +4,11 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off (release 1.4, commit 2e7808d; flow inputs of 48e0631).** Release 1.4 gates the 32 memory clocks for power. One `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 48e0631 ran end to end in 3 h 44 min. Every check passed but the record, which still held release 1.3's 146.0 mW: `SIGNOFF FAIL dinajpur_fxi: 28 passed; failed: record` (`power_mw: 100.69, recorded as 146.02`). `make check-final` passed every check and rejected each bad input. `signoff run --record` on its database renewed `runs/signoff.csv` (2e7808d), and 2e7808d changes no RTL, constraint, flow stage or configuration. On that database, with 2e7808d checked out, `signoff run --release` gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `power_mw` at 100.69 against its goal of 115. The release run's checkout, updated to 2e7808d, then ran `make signoff` again: every flow stage was up to date, so the power-source check, the views, sign-off and `make check-final` ran (38 min), and it gave `SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with exit status 0. A `make signoff` of 2e7808d from a clean checkout through the flow was not run: it takes 3 h 44 min, and the flow inputs are those of 48e0631. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4 beside the release run) passed in fresh clones of 0287a98 (15 min 14 s) and of 2e7808d (17 min 19 s, beside a sign-off run); later commits change only documents and records. runs/release_1_4.rst has the record, with the before-and-after table against release 1.3, and runs/release_1_3.rst the record of release 1.3 (5410f34), which stays buildable from its commit.
+**Status: signed off at release 1.4 (commit 2e7808d; flow inputs of 48e0631). Release 1.5 is in progress.** Release 1.5 adds spare cells to the base layers, a metal-only mode of the ECO stage with its own sign-off configuration, and a check of the 32 gated memory clocks in the bench's own RTL build. Its candidate run, `make signoff` of 9e77487 in a clean checkout, routed with no marker, and sign-off's slack, clocks and placement checks passed on its routed database (setup +102.9 ps at SS, hold +6.7 ps at FF in func and +4.3 ps in shift). Its electrical check failed on the unbuffered `test_mode` wire to the clock mux selects (343 ps against the 320 ps slew limit at SS), and its ECO stage began a two-hour route that changed nothing, so the run was stopped. Both are fixed (6c01a05 and 32325db). The release run, `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 6c01a05, started at 17:00 UTC on 2026-12-26 and had not ended at this commit. The metal-only ECO trial on the release database, the record renewal, `signoff run --release` and the before-and-after table against release 1.4 wait for it. runs/release_1_5.rst has what has been run so far, and runs/release_1_4.rst the record of release 1.4, which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in a fresh clone of 8e19596 in 970 s, with the spare checks and the memory clock check; later commits change the ECO stage's no-change case, the flow's SDC and documents.
 
 ## Targets against results
 
-Figures from the release run of 48e0631 (release 1.4), unless noted: sign-off's `--release` run and `make check-final` on its routed database. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts; runs/release_1_4.rst compares them with release 1.3.
+Figures from the release run of 48e0631 (release 1.4), the signed-off release, unless noted: sign-off's `--release` run and `make check-final` on its routed database. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts; runs/release_1_4.rst compares them with release 1.3.
 
 | target | specification | result | source |
 |---|---|---|---|
@@ -32,6 +32,8 @@ Figures from the release run of 48e0631 (release 1.4), unless noted: sign-off's 
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean | `signoff run`, drc and lvs |
 | static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 0.73%, VSS 1.07%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
+| spare cells (release 1.5) | general groups on a grid within about 15 um of every site of the member bands, buffers within reach of the regfile pins and the register port pins, no flop, no SLVT | 131 groups, 1,920 cells, 169.3 um2 (2.0% of the cell area), every band point within 14.2 um of a general group, at least 17 free buffers within 20 um of every regfile input pin and 134 of the register port pins; utilization 57.1% at placement (CI of 8e19596). Not yet in a signed-off release | `make ci`, floorplan check |
+| metal-only ECO (release 1.5) | buffering only, every added cell on a spare, frozen base layers, pins and outline, SIGNOFF PASS of the ECO configuration | mode, configuration and `make eco-metal` in place; tried only on a scratch copy of release 1.4 with scratch spares (64 buffers for a 10 ps hold request, all mapped within 19.1 um, routing left out). The trial on the release database has not run | runs/release_1_5.rst |
 | workload power | at most 115 mW at TT (the project's goal for release 1.4, not a specification limit) | 100.7 mW at TT (clock 7.0, macros 71.0, leakage 2.8); 146.0 mW in release 1.3 | `signoff run`, power and goals |
 
 Memory and PLL paths rest on typical-only memory views and the project's PLL abstract, and the macros' power is their Liberty power plus the specification's per-macro figures, so timing through them, power and drop are estimates.
@@ -50,7 +52,7 @@ The project needs these installed tools: `signoff` (the sign-off command: only i
 make ci
 ```
 
-It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case. The flow side runs the flow through global placement on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check and its bad-input case, the bad-input case of the CTS stage (a memory clock pin without its gate must stop it), and the power source check and its bad-input case. `.ci/run` calls it.
+It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case, and the memory clock check (`make check-memory-clocks`, the bench's own RTL build with a check on each of the 32 gated memory clocks) with its bad-input case (a read gate held open must fail it). The flow side runs the flow through global placement, spare cells included, on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check with its spare-cell checks and their bad-input cases, the bad-input case of the CTS stage (a memory clock pin without its gate must stop it), and the power source check and its bad-input case. `.ci/run` calls it.
 
 ## Sign-off
 
@@ -58,7 +60,7 @@ It runs two sides at once, each into its own log under `build/ci/`, which is pri
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), and that of 48e0631 (release 1.4) took 3 h 44 min, 140 minutes of them in detailed routing (22.7 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, spare cells, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), and that of 48e0631 (release 1.4) took 3 h 44 min, 140 minutes of them in detailed routing (22.7 GB).
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -67,12 +69,12 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `model/`, `tb/` | reference model and self-checking testbench |
+| `model/`, `tb/` | reference model, self-checking testbench and the memory clock check of its own RTL build |
 | `views/` | PLL abstract (LEF, Liberty at SS, TT, FF, simulation model) and memory models |
 | `constraints/` | SDC for the `func` and `shift` modes, the flow's SDC and the scan capture SDC |
-| `flow/` | ORFS configuration and the project's hooks and stages: outline, pins, macros, power grid, scan swap and stitch, clock tree, capture hold, ECO, views, final checks |
+| `flow/` | ORFS configuration and the project's hooks and stages: outline, pins, macros, power grid, spare cells, scan swap and stitch, clock tree, capture hold, ECO (with its metal-only mode and the `make eco-metal` trial), views, final checks |
 | `scripts/` | the project's own checks: floorplan, clock tree, capture hold, scan shift, four-state simulation, power sources |
-| `signoff/` | sign-off configuration, locked limits, generated power sources |
+| `signoff/` | sign-off configurations of the block and of a metal-only ECO, their shared settings, locked limits, generated power sources |
 | `doc/` | specification, interface, design review, test, views and integration notes |
 | `runs/` | table of runs, run records, the release record and the release run's report excerpts |
 
@@ -80,9 +82,10 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 There is no `signoff/pending`: nothing that sign-off judges is open. These remain:
 
-- The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database), since every signal net is routed again; routing only the changed nets stopped with DRT-1231 in three trials. The trial's repair reached its 5 ps hold margin in the resizer's estimate and kept +3.0 ps after routing.
+- The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database of release 1.2), since every signal net is routed again. Routing only the changed nets stopped with DRT-1231 in three trials. A fourth look found no new diagnosis: a route with `-no_pin_access` on release 1.4's database, whose stored access points equal a fresh pin access, still walked the whole die at 20.8 GB and was stopped in its first pass, so no changed-nets route is claimed.
+- The metal-only ECO stage times the flow's SDC, which is the functional mode, so a trial's hold request lifts func only. Its configuration asks 8 ps of hold at FF in func and no worse than the base release's +3.0 ps in shift. The worst shift endpoints are receive inputs on the west edge, about 4.5 ps below func, and a request of 15 ps, which would lift them too, wanted 1,413 buffers on a scratch copy of release 1.4, far more than the spares within reach of the receive pins. The spare plan sizes the regfile pins and the register port, not the receive pins.
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 13.5 ps at TT and 54.8 ps at FF at `tx_data[213]` in the boundary check of the release run of 48e0631 (16.8 ps and 57.2 ps at `tx_data[499]` in release 1.3), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
 - A fault that clears the bridge's held request words at a management reset passes every run, and no stimulus at the ports can tell it from the design (doc/verification.rst, Known misses).
-- A memory clock gate whose enable is held open runs its macro's clock in every cycle and changes nothing at the ports, so no run of the bench, which is locked for release 1.4, can catch it; only the power figure shows it, in sum (doc/verification.rst, Known misses).
+- A memory clock gate whose enable is held open changes nothing at the ports. The project's memory clock check catches it in its own RTL build (`make check-memory-clocks`, in CI), but sign-off's bench may not reach inside the design, so sign-off's bench and its gate-level runs still cannot (doc/verification.rst, Memory clock check).
 - Mutant 101 of the mutants check survives. It is equivalent, as doc/verification.rst (Mutants) argues from the RTL, but sign-off's proof cannot decide it.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
