@@ -106,7 +106,17 @@ Sign-off's figures on the candidate's routed database, against release 1.4's fin
 Release run of 6c01a05
 ----------------------
 
-``make signoff THREADS=8 FLOW_THREADS=8`` in a clean checkout of 6c01a05 started at 17:00 UTC. Its result, the renewed record and the before-and-after table against release 1.4 are not in this record yet.
+``make signoff THREADS=8 FLOW_THREADS=8`` in a clean checkout of 6c01a05 started at 17:00 UTC. Placement gave ``test_mode`` its port buffer (590 input buffers, 589 before). At global route there was no overflow, and the flow's SDC read +101.4 ps of setup at SS and +10.0 ps of hold at FF, the worst setup path again from the core reset, now to a framer register of member 3. Detailed routing started at 17:33 UTC. Its result, the renewed record and the before-and-after table against release 1.4 are not in this record yet.
+
+CI passed in fresh clones of 8e19596 (970 s) and of 80d25c2 (1,162 s), both with ``env -u HOME THREADS=3 FLOW_THREADS=4 .ci/run`` beside a release run:
+
+.. code-block:: text
+
+   MEMORY CLOCKS PASS
+   ci: the function side ended with status 0 after 646 s
+   flow-check-negative: the floorplan check rejected the bad databases
+   cts-check-negative: the CTS stage stopped on the memory clock pin without its gate
+   ci: the flow side ended with status 0 after 1162 s
 
 Metal-only ECO
 --------------

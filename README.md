@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off at release 1.4 (commit 2e7808d; flow inputs of 48e0631). Release 1.5 is in progress.** Release 1.5 adds spare cells to the base layers, a metal-only mode of the ECO stage with its own sign-off configuration, and a check of the 32 gated memory clocks in the bench's own RTL build. Its candidate run, `make signoff` of 9e77487 in a clean checkout, routed with no marker, and sign-off's slack, clocks and placement checks passed on its routed database (setup +102.9 ps at SS, hold +6.7 ps at FF in func and +4.3 ps in shift). Its electrical check failed on the unbuffered `test_mode` wire to the clock mux selects (343 ps against the 320 ps slew limit at SS), and its ECO stage began a two-hour route that changed nothing, so the run was stopped. Both are fixed (6c01a05 and 32325db). The release run, `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 6c01a05, started at 17:00 UTC on 2026-12-26 and had not ended at this commit. The metal-only ECO trial on the release database, the record renewal, `signoff run --release` and the before-and-after table against release 1.4 wait for it. runs/release_1_5.rst has what has been run so far, and runs/release_1_4.rst the record of release 1.4, which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in a fresh clone of 8e19596 in 970 s, with the spare checks and the memory clock check; later commits change the ECO stage's no-change case, the flow's SDC and documents.
+**Status: signed off at release 1.4 (commit 2e7808d; flow inputs of 48e0631). Release 1.5 is in progress.** Release 1.5 adds spare cells to the base layers, a metal-only mode of the ECO stage with its own sign-off configuration, and a check of the 32 gated memory clocks in the bench's own RTL build. Its candidate run, `make signoff` of 9e77487 in a clean checkout, routed with no marker, and sign-off's slack, clocks and placement checks passed on its routed database (setup +102.9 ps at SS, hold +6.7 ps at FF in func and +4.3 ps in shift). Its electrical check failed on the unbuffered `test_mode` wire to the clock mux selects (343 ps against the 320 ps slew limit at SS), and its ECO stage began a two-hour route that changed nothing, so the run was stopped. Both are fixed (6c01a05 and 32325db). The release run, `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of 6c01a05, started at 17:00 UTC on 2026-12-26 and had not ended at this commit. The metal-only ECO trial on the release database, the record renewal, `signoff run --release` and the before-and-after table against release 1.4 wait for it. runs/release_1_5.rst has what has been run so far, and runs/release_1_4.rst the record of release 1.4, which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4, beside the release run) passed in fresh clones of 8e19596 (970 s) and of 80d25c2 (1,162 s), with the spare checks, the memory clock check and their bad-input cases.
 
 ## Targets against results
 
