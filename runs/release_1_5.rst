@@ -137,4 +137,5 @@ On the way:
 - ``make eco-metal-check-negative`` stopped as it should on both bad inputs: the database with its spares taken out (64 times ``no free spare BUF of drive 2 or more within 20 um``) and a 50 ps bound on a receive path that buffering cannot meet (``setup violation of -518.75 ps at u_member2/u_framer/receive_data[67]``).
 - The stage first passed that second case silently, since ``with_output_to_variable`` hides the errors of its body, so its reports came back empty. It now passes each report as a finished command.
 - On a copy of the candidate's routed database, which holds the real spare groups, the metal-only stage counted 1,789 free spares and stopped at once on the three ``test_mode`` slew misses, which buffering could not touch while its SDC held ``test_mode``. With ``test_mode`` set free in that copy's SDC, ``repair_design`` buffered the wire with a ``BUFx16f_ASAP7_75t_R`` at (62.05, 103.73) um, and the stage stopped with ``no free spare BUF of drive 16 or more within 20 um``, since no group holds a buffer that strong. A long-wire slew repair therefore needs a base-layer change, or a strong buffer among the spares.
+- The stage times the flow's SDC, which is the functional mode. On the candidate's routed database, with its extracted parasitics and one corner and one mode loaded at a time, our own OpenSTA session read +6.7 ps of hold at FF in func and +3.9 ps in shift (sign-off: +6.7 ps and +4.3 ps). 51 endpoints were below 10 ps in func, none of them receive registers, and 190 in shift, 179 of them receive registers fed from the west pins (100 in member 3, 56 in member 2). Within 20 um of each member's receive pins lie 38 to 44 free spare buffers. A shift repair to the trial's 10 ps would therefore need more than twice the spares at member 3's receive pins, so the ECO configuration asks 8 ps in func and, in shift, no worse than the base release.
 - A changed-nets route was looked at once more and not claimed (Closure record, Changed-nets route with the stored access points).

@@ -83,7 +83,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 There is no `signoff/pending`: nothing that sign-off judges is open. These remain:
 
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database of release 1.2), since every signal net is routed again. Routing only the changed nets stopped with DRT-1231 in three trials. A fourth look found no new diagnosis: a route with `-no_pin_access` on release 1.4's database, whose stored access points equal a fresh pin access, still walked the whole die at 20.8 GB and was stopped in its first pass, so no changed-nets route is claimed.
-- The metal-only ECO stage times the flow's SDC, which is the functional mode, so a trial's hold request lifts func only. Its configuration asks 8 ps of hold at FF in func and no worse than the base release's +3.0 ps in shift. The worst shift endpoints are receive inputs on the west edge, about 4.5 ps below func, and a request of 15 ps, which would lift them too, wanted 1,413 buffers on a scratch copy of release 1.4, far more than the spares within reach of the receive pins. The spare plan sizes the regfile pins and the register port, not the receive pins.
+- The metal-only ECO stage times the flow's SDC, which is the functional mode, so a trial's hold request lifts func only. Its configuration asks 8 ps of hold at FF in func and no worse than the base release's +3.0 ps in shift. On the candidate run's routed database, 190 endpoints were below 10 ps of hold at FF in shift, 179 of them receive registers (100 in member 3), against 38 to 44 free spare buffers within 20 um of each member's receive pins. The spare plan sizes the regfile pins and the register port, not the receive pins (runs/release_1_5.rst).
 - Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 13.5 ps at TT and 54.8 ps at FF at `tx_data[213]` in the boundary check of the release run of 48e0631 (16.8 ps and 57.2 ps at `tx_data[499]` in release 1.3), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
 - A fault that clears the bridge's held request words at a management reset passes every run, and no stimulus at the ports can tell it from the design (doc/verification.rst, Known misses).
 - A memory clock gate whose enable is held open changes nothing at the ports. The project's memory clock check catches it in its own RTL build (`make check-memory-clocks`, in CI), but sign-off's bench may not reach inside the design, so sign-off's bench and its gate-level runs still cannot (doc/verification.rst, Memory clock check).
