@@ -380,5 +380,5 @@ The flow ends with an ECO stage, which repairs what the extracted routed databas
 - Routing after the ECO is the stage's full route of every signal net from the kept guides, the only ECO route that has finished with no marker on this block. Routing only the changed nets stopped with DRT-1231 in three trials (Closure record, ECO stage). It is tried again only with a new diagnosis of that stop, and claimed only after a trial of its own that passes.
 - The stage writes a record of the cells that the repair wanted, the spares used and their distances, the nets routed again, the route time and the slack before and after.
 
-An ECO has its own sign-off configuration (``signoff/dinajpur_fxi_eco.toml``). It includes the same limits and shared settings as the base configuration, reads the ECO's own flow variants, and has a ``[frozen]`` table whose start is a copy of the base release database and whose keep list holds ``base_layers``, ``pins`` and ``outline`` with no exception, so a spare that moves or changes cell fails. Its own goals are the trial's hold at FF. An ECO with an RTL change carries it as a patch in ``eco/``. ``make eco-metal`` applies every ``eco/*.patch`` to a copy of ``rtl/`` and ``tb/``, synthesizes the patched RTL and points the ECO configuration's design file and equivalence at it. With no patch the netlist is the base's.
+An ECO has its own sign-off configuration (``signoff/dinajpur_fxi_eco.toml``). It includes the same limits and shared settings as the base configuration, reads the ECO's own flow variants, and has a ``[frozen]`` table whose start is a copy of the base release database and whose keep list holds ``base_layers``, ``pins`` and ``outline`` with no exception, so a spare that moves or changes cell fails. Its own goals are the trial's hold at FF: 8 ps in func, the trial's request of 10 ps less what routing took from an earlier repair, and in shift no worse than the base release's +3.0 ps, since the stage times the functional mode only and the spares within reach of the receive pins cannot carry a shift repair of the receive inputs. An ECO with an RTL change carries it as a patch in ``eco/``. ``make eco-metal`` applies every ``eco/*.patch`` to a copy of ``rtl/`` and ``tb/``, synthesizes the patched RTL and points the ECO configuration's design file and equivalence at it. With no patch the netlist is the base's.
 
