@@ -113,13 +113,13 @@ Corruption engine
 
 The engine (``fxi_corrupt``, rules in ``fxi_rule_bank``) holds ``RULES_PER_MEMBER`` rules (planned 8, allowed 4 to 12). A rule has an enable, a frame position (0 to 31, or any frame), a block position (0 to 7), an operation (overwrite or XOR), a 64-bit mask and a 64-bit value over the payload, a bad-CRC flag and a substitute flag. The substitute flag is stored only on a rule for block 1.
 
-Prediction. After each tagged overhead block (``b``, ``f``) the engine predicts the next one as (``b + 1``, ``f``), or (0, ``f + 1`` modulo 32) after block 7. A tagged block equal to the prediction is expected. Any other tagged block passes unchanged, is counted in MISMATCHES, and the prediction restarts from it. After reset there is no prediction, so the first tagged block is always counted. Data blocks pass unchanged. A tagged block that reaches the engine fewer than 8 core cycles after the previous tagged block also passes unchanged and is counted, because its fold is not ready. With S of 2 or more, overhead blocks in traffic are at least 20 cycles apart, so this happens only after a DELAY decrease.
+Prediction. After each tagged overhead block (``b``, ``f``) the engine predicts the next one as (``b + 1``, ``f``), or (0, ``f + 1`` modulo 32) after block 7. A tagged block equal to the prediction follows the one before it, and is expected. Any other tagged block passes unchanged apart from its CRC field (see CRC), is counted in MISMATCHES, and the prediction restarts from it. After reset there is no prediction, so the first tagged block is always counted. Data blocks pass unchanged. A tagged block that reaches the engine fewer than 8 core cycles after the previous tagged block also passes unchanged and is counted, because its fold is not ready, although it still follows when it equals the prediction. With S of 2 or more, overhead blocks in traffic are at least 20 cycles apart, so this happens only after a DELAY decrease.
 
 Fold. A rule matches the predicted block when it is enabled, its block position equals ``b`` and its frame position is ``f`` or any. For each payload bit, the highest-numbered matching rule whose mask covers the bit decides it: an overwrite rule sends its value bit, an XOR rule sends the input bit XOR its value bit. Bits that no matching rule covers pass unchanged. The sync header is never changed. The fold is made before the expected block arrives, as a force mask, a force value and an XOR mask.
 
 Substitute calendar. A matching rule with the substitute flag also covers payload bits [47:16] of block 1 as an overwrite, with the client field of substitute table entry ``2f`` in bits [31:16] and of entry ``2f + 1`` in bits [47:32], in its own priority place. Within bits [47:16] the substitute rule overwrites with the table clients whatever its own mask, value or operation say, and a higher-numbered matching rule still overrides it. The engine reads entry ``2f`` and then ``2f + 1`` in the two cycles after block 0 of frame ``f`` passes the engine.
 
-CRC. The engine computes the CRC of the sent bits of blocks 0 to 2. A frame is touched when any rule matched its block 0, 1 or 2, and marked bad when such a rule has the bad-CRC flag. At an expected block 2 of a touched frame whose blocks 0 and 1 also passed as expected blocks, the CRC field is replaced by the computed CRC, inverted in every bit if the frame is marked bad. Rule bits over the CRC field have no effect in that case. In a frame that no rule touched, the field passes unchanged, so an input CRC error reaches the analyzer as it came.
+CRC. The engine computes the CRC of the sent bits of blocks 0 to 2 of a frame. It starts at every tagged block 0, goes on at a tagged block 1 that follows it, and ends at a tagged block 2 that follows that block 1, whether or not these blocks are expected. A frame is touched when a rule matched its block 0, 1 or 2 as an expected block, and marked bad when such a rule has the bad-CRC flag. At that block 2 of a touched frame the CRC field is replaced by the computed CRC, inverted in every bit if the frame is marked bad, so a frame that a rule changed leaves with a CRC over the blocks that were sent, unless a DELAY decrease dropped its block 0 or 1. Rule bits over the CRC field have no effect in that case. In a frame that no rule touched, the field passes unchanged, so an input CRC error reaches the analyzer as it came.
 
 Tables and skew monitor
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,8 +49,7 @@ package fxi_model_pkg;
     longint    last_cycle;
     bit        touched;
     bit        bad;
-    bit        expected0;
-    bit        expected1;
+    bit [1:0]  chain;       // tagged blocks of the current frame in the CRC: 1 after block 0, 2 after block 1
     payload_t  sent0;
     payload_t  sent1;
     bit [15:0] mismatches;
@@ -571,72 +570,74 @@ package fxi_model_pkg;
     bit matched_bad;
     rule_t rule;
     bit [15:0] crc;
+    bit follows;
+    bit [1:0] chain;
 
     next_blk = (state.last_blk == 3'd7) ? 3'd0 : state.last_blk + 3'd1;
     next_frame = (state.last_blk == 3'd7) ? state.last_frame + 5'd1 : state.last_frame;
-    expected = state.has_last && tag.blk == next_blk && tag.frame == next_frame &&
-               (cycle - state.last_cycle) >= FOLD_CYCLES;
+    follows = state.has_last && tag.blk == next_blk && tag.frame == next_frame;
+    expected = follows && (cycle - state.last_cycle) >= FOLD_CYCLES;
     state.has_last = 1'b1;
     state.last_blk = tag.blk;
     state.last_frame = tag.frame;
     state.last_cycle = cycle;
+    chain = state.chain;
     if (tag.blk == 3'd0) begin
       state.touched = 1'b0;
       state.bad = 1'b0;
-      state.expected0 = expected;
-      state.expected1 = 1'b0;
+      state.chain = 2'd1;
+    end else if (tag.blk == 3'd1 && follows && chain == 2'd1) begin
+      state.chain = 2'd2;
+    end else begin
+      state.chain = 2'd0;
     end
-    if (tag.blk == 3'd1) begin
-      state.expected1 = expected;
-    end
+    payload = block[65:2];
     if (!expected) begin
       state.mismatches++;
-      return block;
-    end
-
-    // FOLD
-    payload = block[65:2];
-    force_mask = '0;
-    force_value = '0;
-    xor_mask = '0;
-    matched = 1'b0;
-    matched_bad = 1'b0;
-    for (int r = 0; r < settings.rules_per_member; r++) begin
-      rule = settings.rule[r];
-      if (rule.enable && rule.blk == tag.blk && (rule.any_frame || rule.frame == tag.frame)) begin
-        matched = 1'b1;
-        matched_bad |= rule.bad_crc;
-        if (rule.xor_op) begin
-          cover_overwrite = '0;
-          value_overwrite = '0;
-          cover_xor = rule.mask;
-        end else begin
-          cover_overwrite = rule.mask;
-          value_overwrite = rule.value;
-          cover_xor = '0;
+    end else begin
+      // FOLD
+      force_mask = '0;
+      force_value = '0;
+      xor_mask = '0;
+      matched = 1'b0;
+      matched_bad = 1'b0;
+      for (int r = 0; r < settings.rules_per_member; r++) begin
+        rule = settings.rule[r];
+        if (rule.enable && rule.blk == tag.blk && (rule.any_frame || rule.frame == tag.frame)) begin
+          matched = 1'b1;
+          matched_bad |= rule.bad_crc;
+          if (rule.xor_op) begin
+            cover_overwrite = '0;
+            value_overwrite = '0;
+            cover_xor = rule.mask;
+          end else begin
+            cover_overwrite = rule.mask;
+            value_overwrite = rule.value;
+            cover_xor = '0;
+          end
+          if (rule.substitute && tag.blk == 3'd1) begin
+            cover_overwrite |= SUBSTITUTE_BITS;
+            cover_xor &= ~SUBSTITUTE_BITS;
+            value_overwrite[31:16] = settings.substitute[2 * tag.frame][15:0];
+            value_overwrite[47:32] = settings.substitute[2 * tag.frame + 1][15:0];
+          end
+          covered = cover_overwrite | cover_xor;
+          force_mask = (force_mask & ~covered) | cover_overwrite;
+          force_value = (force_value & ~covered) | (value_overwrite & cover_overwrite);
+          xor_mask = (xor_mask & ~covered) | (rule.value & cover_xor);
         end
-        if (rule.substitute && tag.blk == 3'd1) begin
-          cover_overwrite |= SUBSTITUTE_BITS;
-          cover_xor &= ~SUBSTITUTE_BITS;
-          value_overwrite[31:16] = settings.substitute[2 * tag.frame][15:0];
-          value_overwrite[47:32] = settings.substitute[2 * tag.frame + 1][15:0];
-        end
-        covered = cover_overwrite | cover_xor;
-        force_mask = (force_mask & ~covered) | cover_overwrite;
-        force_value = (force_value & ~covered) | (value_overwrite & cover_overwrite);
-        xor_mask = (xor_mask & ~covered) | (rule.value & cover_xor);
       end
+      payload = ((payload & ~force_mask) | force_value) ^ xor_mask;
     end
-    payload = ((payload & ~force_mask) | force_value) ^ xor_mask;
 
     // CRC
-    if (tag.blk <= 3'd2 && matched) begin
+    if (expected && tag.blk <= 3'd2 && matched) begin
       state.touched = 1'b1;
       state.bad |= matched_bad;
     end
     if (tag.blk == 3'd0) state.sent0 = payload;
     if (tag.blk == 3'd1) state.sent1 = payload;
-    if (tag.blk == 3'd2 && state.touched && state.expected0 && state.expected1) begin
+    if (tag.blk == 3'd2 && follows && chain == 2'd2 && state.touched) begin
       crc = crc16(state.sent0, state.sent1, payload[47:0]);
       payload[63:48] = state.bad ? ~crc : crc;
     end

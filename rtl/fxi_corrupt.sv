@@ -138,32 +138,33 @@ module fxi_corrupt #(
   );
 
   // FRAME STATE FOR THE CRC
-  // A frame qualifies for a new CRC only if its blocks 0 and 1 passed as expected blocks.
-  logic frame_expected;
+  // The CRC starts at every tagged block 0 and goes on through a tagged block 1 and a tagged block 2 that each
+  // equal the prediction, expected or not, so the blocks 0 to 2 that it covers are the sent blocks of one frame.
+  // A frame is touched by a rule that matched one of those blocks as an expected block, since only those are folded.
+  logic follows;
+  logic follows_block1;
+  logic follows_block2;
+  logic folded_match;
+  logic folded_bad_crc;
+  logic frame_chained;
   logic frame_touched;
   logic frame_bad_crc;
-  logic expected_block0;
-  logic expected_block1;
-  logic expected_block2;
 
-  assign expected_block0 = expected & (predicted_block == 3'd0);
-  assign expected_block1 = expected & (predicted_block == 3'd1);
-  assign expected_block2 = expected & (predicted_block == 3'd2);
+  assign follows = seen & prediction_valid & (seen_block == predicted_block) & (seen_frame == predicted_frame);
+  assign follows_block1 = follows & (seen_block == 3'd1);
+  assign follows_block2 = follows & (seen_block == 3'd2);
+  assign folded_match = expected & fold_match;
+  assign folded_bad_crc = expected & fold_bad_crc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_expected <= 1'b0;
+      frame_chained <= 1'b0;
       frame_touched <= 1'b0;
       frame_bad_crc <= 1'b0;
-    end else if (expected_block0) begin
-      frame_expected <= 1'b1;
-      frame_touched <= fold_match;
-      frame_bad_crc <= fold_bad_crc;
-    end else if (expected_block1) begin
-      frame_touched <= frame_touched | fold_match;
-      frame_bad_crc <= frame_bad_crc | fold_bad_crc;
-    end else if (unexpected) begin
-      frame_expected <= 1'b0;
+    end else if (seen) begin
+      frame_chained <= follows_block1;
+      frame_touched <= (follows_block1 & frame_touched) | folded_match;
+      frame_bad_crc <= (follows_block1 & frame_bad_crc) | folded_bad_crc;
     end
   end
 
@@ -206,10 +207,10 @@ module fxi_corrupt #(
       apply_valid <= in_valid;
       mismatch <= unexpected;
       crc_lane <= in_overhead[1];
-      crc_start <= expected_block0;
-      crc_continue <= expected_block1;
-      crc_replace <= expected_block2 & frame_expected & (frame_touched | fold_match);
-      crc_invert <= frame_bad_crc | fold_bad_crc;
+      crc_start <= seen & (seen_block == 3'd0);
+      crc_continue <= follows_block1;
+      crc_replace <= follows_block2 & frame_chained & (frame_touched | folded_match);
+      crc_invert <= frame_bad_crc | folded_bad_crc;
     end
   end
 
