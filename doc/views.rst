@@ -82,8 +82,9 @@ by the load figure for each pF beyond that.
   the mean arrival of the core tree.
 - The period jitter is 10 ps peak at both outputs. The setup uncertainty of
   28 ps holds it and 18 ps for tree jitter and margin.
-- DIV and LOCK have no arcs. LOCK has a load limit of 20 fF, and the
-  constraints bound its wires with set_max_delay.
+- DIV has no arcs. LOCK is launched by REF_CLK through a rising-edge arc
+  (0.120 ns at SS) and has a load limit of 20 fF. The functional constraints
+  bound its wires with set_max_delay from ref_clk, which acts through that arc.
 - The analog core draws a steady 3 mA from VDDA (2.1 mW). The Liberty leaves it out, and the sign-off configuration adds it as macro power, so it is counted once in power and IR analysis.
 
 The figures also stand as the user attributes ``pll_output_latency``,

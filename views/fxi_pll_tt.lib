@@ -102,9 +102,8 @@ library (fxi_pll_tt) {
       related_ground_pin : VSSA;
     }
 
-    /* Lock detector output, asynchronous to every clock, so no arcs. */
-    /* The lock detector runs on the reference, so LOCK changes after a
-       rising REF_CLK edge. Its loads are synchronizers only. */
+    /* Lock detector output, launched by a rising REF_CLK edge through the
+       arc below. Its loads are synchronizers only. */
     pin (LOCK) {
       direction : output;
       max_capacitance : 0.020;
