@@ -405,9 +405,13 @@ timing): the receive input delay of 376 ps and the transmit output delay of
 Resets
 ------
 
-Both resets are active low and asynchronous to every clock, and each takes
-effect two edges of its clock after its input falls and ends two edges after
-it rises (Dinajpur-FXI specification, Resets).
+Both resets are active low and asynchronous to every clock. The management
+reset is asserted at the second ``mgmt_clk`` edge after ``mgmt_rst_n`` falls
+and ends at the second edge after it rises. The core reset is asserted at the
+third core edge after ``core_rst_n`` falls (two synchronizer stages and the
+reset controller's register), so the core flops are cleared at the fourth, and
+it ends at the 18th core edge after the rise (Dinajpur-FXI specification,
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +423,8 @@ it rises (Dinajpur-FXI specification, Resets).
    * - ``core_rst_n``
      - the core domain: members, core registers, skew monitor, core side of
        the bridge
-     - 4 core cycles (3.8 ns)
+     - 4 core cycles at the current divider (3.8 ns at PLL_DIV 10, 37.6 ns
+       at PLL_DIV 1)
      - bound in the boundary SDC, 878.0 ps at SS from its source
    * - ``mgmt_rst_n``
      - management registers, the bridge's request and state flops

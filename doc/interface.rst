@@ -174,7 +174,7 @@ The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 
 Management registers answer in at most 3 cycles. Core registers answer in about 10 management cycles at ``PLL_DIV`` 10, and a table access can take a few core cycles more. After a core access the port takes the next request only when the core has seen the last one fall, which takes up to 3 core cycles and 3 management cycles from the answer. At ``PLL_DIV`` 1 that adds up to 10 cycles to a management access raised straight after a core access.
 
-The management reset takes effect at the second ``mgmt_clk`` edge after ``mgmt_rst_n`` falls and ends at the second edge after it rises. In between the port answers nothing. A request that is high when the reset ends is accepted at the next edge, so the first access after a reset is answered up to 5 cycles after ``mgmt_rst_n`` rises. Every access ends with exactly one of ``reg_ack`` and ``reg_err``.
+The management reset takes effect at the second ``mgmt_clk`` edge after ``mgmt_rst_n`` falls and ends at the second edge after it rises. An answer can still appear in the cycle after the second edge. From the third edge until the reset ends the port answers nothing. A request that is high when the reset ends is accepted at the next edge, so the first access after a reset is answered up to 5 cycles after ``mgmt_rst_n`` rises. Every access ends with exactly one of ``reg_ack`` and ``reg_err``.
 
 ``reg_err`` ends an access to an unmapped address, an access to a rule beyond ``RULES_PER_MEMBER``, and any core access while the core domain is in reset or the PLL is unlocked. It also ends a core access in flight when the core domain enters reset. A write to a read-only register is ignored and acknowledged.
 
@@ -274,12 +274,12 @@ Member ``m`` occupies 0x2000 + 0x1000 m to 0x2FFF + 0x1000 m. Offsets:
      - SPACING
      - RW
      - 1023
-     - [9:0] calendar repetitions between overhead blocks, 2 to 1023 (a write of 0 or 1 stores 2)
+     - [9:0] calendar repetitions between overhead blocks, 2 to 1023 (a value of 0 or 1 in bits [9:0] stores 2)
    * - 0x002
      - STATUS
      - RO
      - 0
-     - [0] frame lock, [1] multiframe lock, [2] C, [3] RPF
+     - [0] frame lock, [1] multiframe lock, [2] C, [3] RPF. C and RPF follow the multiframe lock bit by two core cycles
    * - 0x003
      - GROUP
      - RO
@@ -349,7 +349,7 @@ Member ``m`` occupies 0x2000 + 0x1000 m to 0x2FFF + 0x1000 m. Offsets:
      - SUB_TABLE[e]
      - RW
      - none
-     - [27:0] substitute calendar entry ``e``, 0 to 63
+     - [27:0] substitute calendar entry ``e``, 0 to 63, in the format of CAL_TABLE. The engine uses the client field [15:0] alone
 
 The core clock is ``PLL_DIV`` times the reference, so 10 gives the 941 ps that the block is built and timed for, and 1 to 9 give slower core clocks down to 9.41 ns (106.25 MHz) for bring-up and test. Every function and every outcome below holds from 1 to 10. The register takes any 5-bit value, but 0 stops the PLL, and values above 10 run the core faster than its timing.
 
@@ -372,7 +372,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - register access and engine read on ``u_sub_table`` in one cycle
      - the engine reads first, and the register access waits. A register write that waits is applied after the engine's read, so that read returns the old entry.
    * - rule word written while the engine folds for the next overhead block
-     - the order is free. The block gets the old or the new value of that word, never a mix within the word. Software disables a rule before it changes its other words.
+     - the fold follows the rule words in every cycle. A block gets the control word that the core held two cycles before the block reached the engine and the mask and value words of the cycle before, and for a word written in those cycles the order is free. The block gets the old or the new value of that word, never a mix within the word. Software disables a rule before it changes its other words.
    * - DELAY written in traffic
      - takes effect at one entry boundary. A decrease drops exactly ``F - d`` entries, an increase holds the output for ``d - F`` writes. No entry is sent twice or out of order.
    * - SPACING written while locked
@@ -394,4 +394,4 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - management reset shorter than its minimum, with ``PLL_DIV`` at another value
      - as with a reset of minimum length at that divider. A core access raised as the reset ends may end with ``reg_err``.
    * - PLL_DIV written with a new value
-     - the PLL loses lock, the core domain is held in reset until 16 core cycles after lock returns.
+     - the PLL loses lock, the core domain is held in reset until 16 core cycles after lock returns. The divider changes at the edge that raises the write's ``reg_ack``, the PLL drops LOCK at its next reference edge (up to 9.53 ns later at SS), and the lock reaches the management side through two flops. A PLL_STATUS or BRIDGE_STATUS read answered up to 4 ``mgmt_clk`` cycles after that ``reg_ack`` can still show lock and core ready, and a core access raised then ends with ``reg_err``. Software waits at least 5 cycles after the ``reg_ack`` before it polls for core ready.

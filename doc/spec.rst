@@ -80,7 +80,7 @@ A block is tagged as overhead, with its block number (0 to 7) and frame number (
 Decoding
 ~~~~~~~~
 
-From tagged blocks the framer takes the C and RPF bits and group number (block 0), the PHY number and PHY map byte (block 1), and writes two entries of the decoded calendar table at block 1 of frame ``f``: entry ``2f`` for calendar A and ``2f + 1`` for calendar B. Each entry is ``{4'b0000, PHY map byte, client}`` (28 bits). At block 2 of a tagged frame the framer compares the CRC field with the CRC of the received bits and counts a difference in CRC_ERRORS.
+From tagged blocks the framer takes the C and RPF bits and group number (block 0), the PHY number and PHY map byte (block 1), and writes two entries of the decoded calendar table at block 1 of frame ``f``: entry ``2f`` for calendar A and ``2f + 1`` for calendar B. Each entry is ``{4'b0000, PHY map byte, client}`` (28 bits). At block 2 of a tagged frame the framer compares the CRC field with the CRC of the received bits and counts a difference in CRC_ERRORS. C, RPF, GROUP, PHY_NUMBER, PHY_MAP, the decoded calendar table and MF_TIME keep their last values through a loss of frame or multiframe lock and a SPACING write. Only the core reset clears them, and it does not clear the table.
 
 Delay line
 ~~~~~~~~~~
@@ -92,7 +92,7 @@ The line keeps a fill count ``F``, the number of written entries not yet read. I
 - if ``F = d``, the entry written ``d`` entries earlier is read at the same clock edge and sent, so ``F`` stays at ``d``;
 - if ``F < d``, nothing is sent and ``F`` grows by one.
 
-With ``d = 0`` and ``F = 0`` the entry takes a bypass copy of equal latency instead of the memory. Cycles without a write send nothing, and ``tx_data`` is then 0. A sent entry carries both blocks as received, an invalid one included. When DELAY is written with a value below ``F``, the ``F - d`` oldest entries are dropped at once and ``F`` becomes ``d``. A value above ``F`` needs no action, because entries then accumulate until ``F = d``. The new value is always compared with ``F`` and never with the old setting, so a second write during a fill replaces the first. After reset ``F = 0``, so the output stays invalid until ``d`` entries have been written, and an entry that was never written is never read.
+With ``d = 0`` and ``F = 0`` the entry takes a bypass copy of equal latency instead of the memory. Cycles without a write send nothing. A cycle that sends nothing, with or without a write, has ``tx_valid`` and ``tx_data`` at 0. A sent entry carries both blocks as received, an invalid one included. When DELAY is written with a value below ``F``, the ``F - d`` oldest entries are dropped at once and ``F`` becomes ``d``. A value above ``F`` needs no action, because entries then accumulate until ``F = d``. The new value is always compared with ``F`` and never with the old setting, so a second write during a fill replaces the first. After reset ``F = 0``, so the output stays invalid until ``d`` entries have been written, and an entry that was never written is never read.
 
 Slot check
 ~~~~~~~~~~
@@ -113,7 +113,7 @@ Corruption engine
 
 The engine (``fxi_corrupt``, rules in ``fxi_rule_bank``) holds ``RULES_PER_MEMBER`` rules (planned 8, allowed 4 to 12). A rule has an enable, a frame position (0 to 31, or any frame), a block position (0 to 7), an operation (overwrite or XOR), a 64-bit mask and a 64-bit value over the payload, a bad-CRC flag and a substitute flag. The substitute flag is stored only on a rule for block 1.
 
-Prediction. After each tagged overhead block (``b``, ``f``) the engine predicts the next one as (``b + 1``, ``f``), or (0, ``f + 1`` modulo 32) after block 7. A tagged block equal to the prediction follows the one before it, and is expected. Any other tagged block passes unchanged apart from its CRC field (see CRC), is counted in MISMATCHES, and the prediction restarts from it. After reset there is no prediction, so the first tagged block is always counted. Data blocks pass unchanged. A tagged block that reaches the engine fewer than 8 core cycles after the previous tagged block also passes unchanged and is counted, because its fold is not ready, although it still follows when it equals the prediction. With S of 2 or more, overhead blocks in traffic are at least 20 cycles apart, so this happens only after a DELAY decrease.
+Prediction. After each tagged overhead block (``b``, ``f``) the engine predicts the next one as (``b + 1``, ``f``), or (0, ``f + 1`` modulo 32) after block 7. A tagged block equal to the prediction follows the one before it, and is expected. Any other tagged block passes unchanged apart from its CRC field (see CRC), is counted in MISMATCHES, and the prediction restarts from it. After reset there is no prediction, so the first tagged block is always counted. A loss of lock and a SPACING write leave the prediction as it is, so the first tagged block after a relock is compared with it. Data blocks pass unchanged. A tagged block that reaches the engine fewer than 8 core cycles after the previous tagged block also passes unchanged and is counted, because its fold is not ready, although it still follows when it equals the prediction. With S of 2 or more, overhead blocks in traffic are at least 20 cycles apart, so this happens only after a DELAY decrease.
 
 Fold. A rule matches the predicted block when it is enabled, its block position equals ``b`` and its frame position is ``f`` or any. For each payload bit, the highest-numbered matching rule whose mask covers the bit decides it: an overwrite rule sends its value bit, an XOR rule sends the input bit XOR its value bit. Bits that no matching rule covers pass unchanged. The sync header is never changed. The fold is made before the expected block arrives, as a force mask, a force value and an XOR mask.
 
@@ -187,14 +187,14 @@ Both resets are active low and asynchronous to every clock. Every functional flo
      - minimum length
    * - ``core_rst_n``
      - the core domain: members, core registers, skew monitor, core side of the bridge
-     - 4 core cycles (3.8 ns)
+     - 4 core cycles at the current divider (3.8 ns at PLL_DIV 10, 37.6 ns at PLL_DIV 1)
    * - ``mgmt_rst_n``
      - management registers, the bridge's request and state flops
      - 4 management cycles (16 ns)
 
 The core reset is asserted while ``core_rst_n`` is low or the synchronized PLL lock is low, and it is released only after both have been steady for 16 core cycles. A lock dip of one core cycle or more therefore gives a core reset of at least 16 core cycles (15 ns). A shorter dip may be missed by the lock synchronizer. That is long enough for the management side to see it through its two-flop synchronizer and end an access in flight with ``reg_err``.
 
-At power-up the PLL gives no core clock until it first locks, so ``core_rst_n`` must stay low for at least 4 core cycles after the first lock. Each reset takes effect two edges of its clock after its input falls, and ends two edges after the input rises, because of its synchronizer.
+At power-up the PLL gives no core clock until it first locks, so ``core_rst_n`` must stay low for at least 4 core cycles after the first lock. The management reset is asserted at the second ``mgmt_clk`` edge after ``mgmt_rst_n`` falls (its two synchronizer stages), so the management flops are cleared at the third, and it ends at the second edge after the rise. The core reset is asserted at the third core edge after ``core_rst_n`` falls (two synchronizer stages and the reset controller's register), so the core flops are cleared at the fourth. It ends 16 core cycles after the synchronizer sees ``core_rst_n`` and the lock high, at the 18th edge after the rise.
 
 - Core reset alone. Received blocks are dropped, ``tx_valid`` is low, the rules, delays and counters return to their reset values, and management accesses to the core end with ``reg_err``. Management registers, including PLL_DIV, keep their values.
 - Management reset alone. The management registers return to reset values (PLL_DIV to 10), ``reg_ack`` and ``reg_err`` stay low, and the data path runs on. A core access in flight completes in the core. With PLL_DIV at another value the reset changes the divider, so the PLL relocks and the core domain is reset as after a divider write.
