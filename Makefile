@@ -56,6 +56,7 @@ ci-function:
 	tests/cases/xcheck/unreset_tx_valid.sh
 	$(MAKE) check-memory-clocks
 	$(MAKE) check-memory-clocks-negative
+	$(MAKE) check-crc-negative
 
 # The early sign-off runs beside the checks on the placed database.
 ci-flow:
@@ -78,7 +79,7 @@ bench:
 # The bench's own RTL build binds a check to each of the 32 memory clock
 # gates, which sign-off's bench may not reach, and repeats its runs with the
 # memory_clocks run added.
-.PHONY: check-memory-clocks check-memory-clocks-negative
+.PHONY: check-memory-clocks check-memory-clocks-negative check-crc-negative
 
 check-memory-clocks:
 	tb/memory_clock_sim.sh --threads $(THREADS)
@@ -101,9 +102,14 @@ check-negative:
 	tests/cases/xcheck/unreset_tx_valid.sh
 	python3 tests/cases/scan/broken_chain.py
 	$(MAKE) check-memory-clocks-negative
+	$(MAKE) check-crc-negative
 
 check-memory-clocks-negative:
 	tests/cases/bench/open_memory_gate.sh
+
+# The engine's CRC rule from before the fix, which the analyzer CRC check must reject
+check-crc-negative:
+	tests/cases/bench/old_crc_rule.sh
 
 # SIGN-OFF
 # From a clean checkout: the flow to the GDS, the hand-off views, the sign-off

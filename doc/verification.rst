@@ -14,7 +14,7 @@ Testbench and model
    * - ``model/fxi_model_pkg.sv``
      - reference model: register map, CRC-16, framer, delay line fill rule, slot check, corruption engine
    * - ``tb/fxi_tb_pkg.sv``
-     - FlexE member stream generator, lane valids, per-member checker, register expectations
+     - FlexE member stream generator, lane valids, per-member checker, analyzer CRC check, register expectations
    * - ``tb/fxi_bench_pkg.sv``
      - bench procedures and runs, as a class that drives the ports through an interface
    * - ``tb/fxi_tb_if.sv``, ``tb/dinajpur_fxi_tb.sv``
@@ -29,6 +29,24 @@ The bench generates each member's stream from the overhead frame structure: an o
 The model runs the framer on the received blocks as they are driven and stores one entry per input cycle with at least one valid block. On the transmit side it applies the delay line rule (``F = d`` sends, ``F < d`` holds) and the engine, and compares each output cycle of each member with the expected entry: both valids and both 66-bit lanes. A cycle in which nothing is due must have ``tx_valid`` low. With zero delay the expected latency is eight cycles, which the workload reports.
 
 The model also runs each member's slot check on the entries that it expects to leave (Dinajpur-FXI specification, Data path, Slot check), and a read of SLOT_BREAKS must match a count that the model held within the access window.
+
+Analyzer CRC check
+~~~~~~~~~~~~~~~~~~
+
+The model and the RTL are both written from the CRC paragraph of the specification (Dinajpur-FXI specification, Data path, Corruption engine), so a misreading that they share passes the comparison. The bench therefore also checks the CRC of each member as the analyzer sees it, with a framer and a CRC-16 of its own and nothing from the model.
+
+- The analyzer takes the valid transmit blocks of the member in order. It searches for the block 0 pattern (control header, block type 0x4B, O code 0x5), confirms it one frame later, and then places blocks 1 and 2 by count, with S from the stream that the bench drives. Two missed frames in a row restart the search.
+- For every frame whose block 0 has the pattern, the frame that it locked on included, it computes the CRC-16 of the sent payload of blocks 0 to 2 and compares it with the CRC field.
+- A correct CRC is expected while the member is clean. Its stream must have sent no corrupted CRC, and no rule with the bad-CRC flag on block 0, 1 or 2 may have been enabled since the last core reset. The frames of a member that is not clean are counted as not checked, and the model still checks them bit by bit.
+- A core reset, a SPACING write, a slip, a new stream and a DELAY write that drops entries restart the search. The framer drops the tags of the frame in flight at a SPACING write, and a DELAY decrease may drop its block 0 or 1, so that frame may leave with a changed block and its old CRC. After an event at the input the search waits until the entries already received have left.
+
+A wrong CRC fails the run with a line that names the member, the frame (numbered from the OMF changes once one has been seen), the cycle of its block 0 and both CRCs, for example::
+
+   21301.003 ns test=core_reset MISMATCH analyzer CRC member 0 frame 16, block 0 sent in core cycle 22256: CRC field ab8a, CRC of the sent blocks 0 to 2 b0d0
+
+Each run ends with the counts of every member: frames checked, those of them after a missed frame, those with a wrong CRC, and frames not checked. Over the 12 runs the present bench checks 1,915 frames, 5 of them after a missed frame, and leaves 1,583 unchecked. It passed the 13 runs of our own RTL build with 20 further seeds (``+verilator+seed+2`` to ``21``), 40,442 frames checked.
+
+``make check-crc-negative`` runs ``tests/cases/bench/old_crc_rule.sh``. It applies ``old_crc_rule.patch`` to a copy of the RTL, which puts back an earlier CRC rule of the engine (a new CRC only for a frame whose blocks 0 and 1 both passed as expected blocks), and runs ``core_reset`` on it in our own RTL build. The run must fail with the analyzer's lines, with at least two frames with a wrong CRC and one of them after a missed frame. The script fails when the patch does not apply. The case takes about 45 s.
 
 Timing of register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,10 +91,10 @@ At PLL_DIV 10 the core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``m
      - input CRC errors with and without a rule on the same frame; bad-CRC rules on blocks 0, 1 and 2; a bad-CRC rule on block 3; rule bits over the CRC field; substitute calendar in frames 1, 6, 20 and 31 with rules above and below it; the substitute flag dropped on other blocks; every rule on one block with random masks; rule and table words changed in traffic; then, on every member and in every rule, a substitute rule of its own frame with the table read in traffic, and five draws of overlapping rules on management channel blocks in which every rule decides every payload bit once
      - DR-04, DR-05, DR-06
    * - ``delay``
-     - DELAY stepped in traffic: 0 to 127, 127 to 0, small steps up and down, 0 to 100 then 50 while the line fills, a decrease in mid-fill, and random steps; SLOT_BREAKS above 0 after the decreases of member 0, and on every member at most one break for each DELAY write that dropped entries
+     - DELAY stepped in traffic: 0 to 127, 127 to 0, small steps up and down, 0 to 100 then 50 while the line fills, a decrease in mid-fill, and random steps; SLOT_BREAKS above 0 after the decreases of member 0, and on every member at most one break for each DELAY write that dropped entries; member 0 without a bad-CRC rule, so that the analyzer CRC check follows it across the drops
      - DR-07, DR-19, DR-22
    * - ``core_reset``
-     - a long core reset in mid-traffic with rules and delays set, then reset values of every core register, a delay line that refills from empty and an unchanged stream; a core reset of minimum length in mid-traffic; a minimum core reset in each core cycle of a register read and write, and across table accesses
+     - a long core reset in mid-traffic with rules and delays set, then reset values of every core register, a delay line that refills from empty and an unchanged stream; a core reset of minimum length in mid-traffic; then member 0 at full rate with an XOR rule on block 1 of any frame, from the first tagged frame after the reset, with two single missed frames, for the analyzer CRC check; a minimum core reset in each core cycle of a register read and write, and across table accesses
      - DR-08, core reset cases
    * - ``mgmt_reset``
      - a management reset alone in mid-traffic, with the data path checked throughout; a minimum management reset in each mgmt cycle of a core write and read, with the cut write landing in the core and a request in the first cycle after the reset; both resets of minimum length together in each cycle
@@ -137,12 +155,12 @@ Shift is covered only as far as the memory clocks go. The bench holds both reset
 Gate-level simulation
 ---------------------
 
-Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs.
+Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs. The analyzer CRC check and the ``core_reset`` stimulus added with it have not been run on the netlists yet.
 
 Mutants
 -------
 
-The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. With the memory clock gates of release 1.4 the draw moved a little (runs/release_1_4.rst), and the same bench caught 30 of 30 and 19 of 20 in the release run of 48e0631 and in ``signoff run --release`` at 2e7808d, 101 again the only survivor. The bench with the memory clock check and the ``memory_clocks`` run gave the same figures (``signoff run --only lock,design,bench,coverage,mutants``), and its 12 runs printed the same entry counts and figures as before, so the workload's stimulus is unchanged. Each survivor of release 1.2 is answered as follows.
+The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. With the memory clock gates of release 1.4 the draw moved a little (runs/release_1_4.rst), and the same bench caught 30 of 30 and 19 of 20 in the release run of 48e0631 and in ``signoff run --release`` at 2e7808d, 101 again the only survivor. The bench with the memory clock check and the ``memory_clocks`` run gave the same figures (``signoff run --only lock,design,bench,coverage,mutants``), and its 12 runs printed the same entry counts and figures as before, so the workload's stimulus is unchanged. With the analyzer CRC check, its ``core_reset`` stimulus and member 0 of ``delay`` without the bad-CRC rule, the same draw again gave 30 of 30 and 19 of 20 with 101 the only survivor, and coverage stayed at 99.4% of lines and 99.2% of branches. Every run but ``core_reset`` printed the same entry counts and figures as before. Each survivor of release 1.2 is answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -168,9 +186,10 @@ Mutant 101 changes no output under any inputs. ``fill`` reaches nothing but ``fi
 Not checked
 -----------
 
-- ``tx_data`` in a cycle with both valids low, which the specification leaves undefined.
+- ``tx_data`` at 0 in a cycle that sends nothing (Dinajpur-FXI specification, Data path, Delay line). The bench checks only ``tx_valid`` in such a cycle.
 - ``scan_out`` and shift mode, which the scan simulation covers, apart from the memory clocks in shift (Memory clock check).
 - The contents of the tables before they are written.
+- The CRC at the analyzer of a member that is not clean and of a frame in flight at a core reset, SPACING write or DELAY drop (Analyzer CRC check). The model checks these frames bit by bit.
 - PLL_DIV 2 to 7 and 9. The runs use 10, 8 and 1.
 - At PLL_DIV 1, the joint reset sweep and the requests held through a management reset. At any divider but 10 a management reset also resets the core domain, so both reduce to the management reset cuts that ``low_divider`` makes.
 
