@@ -98,3 +98,10 @@ check-layer-negative:
 	grep -q "^ *test_mode M8 (" $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
 	grep -q "^ *test_mode M8 patch " $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
 	@echo "check-layer-negative: the floorplan check rejected the signal wire on M8"
+
+# Setup at SS into the corruption engine's apply, CRC and transmit registers,
+# a report for the release record rather than a check.
+report-engine-paths:
+	$(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/report_engine_paths.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_engine_paths \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF="$(CHECK_SPEF)"
+	grep '^member ' $(FLOW_LOGS)/$(CHECK_STEM)_engine_paths.log
