@@ -10,7 +10,7 @@ scan ports. The views come from ``make views`` (Views, Hand-off views).
 
 Every figure is timed one corner at a time with the extracted SPEF of a
 routed database. The forwarded clock and boundary tables come from the release
-run of commit 48e0631 (release 1.4), and unless a section says otherwise the
+run of commit d2df302 (release 1.5), and unless a section says otherwise the
 other figures come from the routed database of commit 34365cf (the first full
 pass). The open items that touch the top are listed at the end.
 
@@ -193,8 +193,8 @@ design the block to take 1.5% from its bumps to its cells, which would leave
 
 Sign-off's ``ir`` check feeds the grid at the bump points above, with the
 activity of the gate-level workload. The figures below come from the release
-run of commit 48e0631 (release 1.4, ``signoff run --release`` on its routed
-database). Release 1.3 read 1.80% on VDD and 1.52% on VSS, before the memory
+run of commit d2df302 (release 1.5, sign-off on its routed database).
+Release 1.3 read 1.80% on VDD and 1.52% on VSS, before the memory
 clock gates took 45 mW off the workload.
 
 .. list-table:: Static drop from the bumps to the cells
@@ -205,8 +205,8 @@ clock gates took 45 mW off the workload.
      - drop (mV)
      - worst point (um)
    * - ``VDD``
-     - 0.73
-     - 5.13
+     - 0.74
+     - 5.14
      - ``u_member2/u_delay_line/g_regfile[2].u_regfile/u_macro`` (71.4, 99.0)
    * - ``VSS``
      - 1.07
@@ -221,7 +221,7 @@ clock gates took 45 mW off the workload.
      - 0.839
      - ``u_pll``
 
-The workload draws 100.7 mW at TT, 71.0 mW of it in the macros. Sign-off
+The workload draws 100.8 mW at TT, 71.0 mW of it in the macros. Sign-off
 adds the specification's figures for IR (1.5 mW per regfile and 0.3 mW per
 table) to each macro's own Liberty power, so the macro share is counted on
 top and the drop is a conservative figure. The figures rest on the abstract
@@ -303,7 +303,7 @@ through a BUFx12f and two repeaters along the south strip to the west edge.
 Both carry the PLL's 10 ps period jitter, and in the PLL model they stay low
 until the first lock.
 
-.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit 48e0631
+.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit d2df302
    :header-rows: 1
 
    * - corner
@@ -313,27 +313,27 @@ until the first lock.
      - from the core register mean (ps)
      - fwd_clk_pcs after fwd_clk_ana (ps)
    * - SS
-     - 301.5 to 310.1
-     - +59.7
+     - 303.4 to 312.2
+     - +67.9
      - 254.4 to 256.7
-     - +9.4
-     - 50.3
+     - +15.7
+     - 52.3
    * - TT
-     - 288.8 to 295.7
-     - +101.3
+     - 290.6 to 297.8
+     - +107.8
      - 250.3 to 252.1
-     - +60.2
-     - 41.1
+     - +64.8
+     - 43.0
    * - FF
-     - 282.1 to 288.2
-     - +124.1
+     - 284.0 to 290.3
+     - +129.7
      - 248.1 to 249.7
-     - +87.9
-     - 36.3
+     - +91.4
+     - 38.3
 
 The offset of CLK_FWD is fixed while the core tree speeds up, so both
 forwarded clocks move later against the core registers from SS to FF, by
-about 64 ps for fwd_clk_pcs and 79 ps for fwd_clk_ana. These figures rest on
+about 62 ps for fwd_clk_pcs and 76 ps for fwd_clk_ana. These figures rest on
 the PLL view and count as estimates.
 
 Core interface timing
@@ -361,7 +361,7 @@ what is left for the top's wires and the neighbour's own clock tree and
 registers, from the forwarded clock edge at the block pin, before the top's
 uncertainty.
 
-.. list-table:: Room at the block pins (ps), boundary check of the release run of commit 48e0631
+.. list-table:: Room at the block pins (ps), boundary check of the release run of commit d2df302
    :header-rows: 1
 
    * - corner
@@ -371,31 +371,31 @@ uncertainty.
      - transmit hold
      - ``core_rst_n``, source to pin
    * - SS
-     - 691.7
-     - 132.5
-     - 794.8
-     - 58.6
-     - 886.4
+     - 664.7
+     - 139.1
+     - 798.2
+     - 52.2
+     - 876.4
    * - TT
-     - 715.6
-     - 142.5
-     - 893.6
-     - -13.5
-     - 904.0
+     - 697.9
+     - 147.4
+     - 894.9
+     - -18.3
+     - 897.0
    * - FF
-     - 723.7
-     - 149.3
+     - 712.3
+     - 153.5
      - 949.7
-     - -54.8
-     - 912.8
+     - -58.1
+     - 907.0
 
 A PCS that launches on fwd_clk_pcs must bring its data to every rx pin within
-691.7 ps of the edge at the block pin at SS, and no earlier than 132.5 ps
+664.7 ps of the edge at the block pin at SS, and no earlier than 139.1 ps
 before that edge. An analyzer that captures on the next rising edge of fwd_clk_ana has
-794.8 ps of setup room at SS, but at TT and FF the transmit data changes
-before the fwd_clk_ana edge at the pin (by up to 54.8 ps at FF, on
-``tx_data[213]``). Its data wire must then be longer than its clock path by
-at least 54.8 ps plus its own hold time at FF.
+798.2 ps of setup room at SS, but at TT and FF the transmit data changes
+before the fwd_clk_ana edge at the pin (by up to 58.1 ps at FF, on
+``tx_data[499]``). Its data wire must then be longer than its clock path by
+at least 58.1 ps plus its own hold time at FF.
 
 The windows are the routed design's and will move with each release. The
 contract stays the specification's budgets (Dinajpur-FXI interface, Port
@@ -425,7 +425,7 @@ Resets).
        the bridge
      - 4 core cycles at the current divider (3.8 ns at PLL_DIV 10, 37.6 ns
        at PLL_DIV 1)
-     - bound in the boundary SDC, 878.0 ps at SS from its source
+     - bound in the boundary SDC, 876.4 ps at SS from its source
    * - ``mgmt_rst_n``
      - management registers, the bridge's request and state flops
      - 4 management cycles (16 ns)
@@ -523,11 +523,11 @@ What the top must not assume
 - That a model or a boundary SDC of one corner serves another. Each is
   written and checked in a session of its own corner.
 - That the forwarded clocks are aligned with the core clock or with each
-  other. fwd_clk_ana is 9.4 ps to 87.9 ps after the core register mean and
-  fwd_clk_pcs 59.7 ps to 124.1 ps, and fwd_clk_pcs lags fwd_clk_ana by
-  36.3 ps to 50.3 ps.
+  other. fwd_clk_ana is 15.7 ps to 91.4 ps after the core register mean and
+  fwd_clk_pcs 67.9 ps to 129.7 ps, and fwd_clk_pcs lags fwd_clk_ana by
+  38.3 ps to 52.3 ps.
 - That ``tx_*`` change after the fwd_clk_ana edge. At TT and FF they change
-  up to 13.5 ps and 54.8 ps before it (``tx_data[213]``).
+  up to 18.3 ps and 58.1 ps before it (``tx_data[499]``).
 - That the windows are a budget. They show the margin of this routed
   database, which a later release may use. The budgets are the
   specification's.
