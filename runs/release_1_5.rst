@@ -1,7 +1,9 @@
 Release 1.5
 ===========
 
-Release 1.5 puts spare cells into the base layers and gives the ECO stage a metal-only mode. It also gives the bench a check of the 32 memory clock gates. The RTL, pins, outline, power grid and clock tree do not change. The release is not signed off yet: its release run, ``make signoff`` in a clean checkout of 6c01a05, was started at 17:00 UTC and had not ended when this record was written. Release 1.4 (2e7808d) stays the signed-off release until then.
+Release 1.5 puts spare cells into the base layers and gives the ECO stage a metal-only mode. It also gives the bench a check of the 32 memory clock gates, and it mends the corruption engine's CRC rule, so that a frame that a rule changed leaves with a CRC over its sent blocks 0 to 2. The pins, outline, power grid and clock tree do not change. The RTL changes in ``fxi_corrupt`` alone (7ed0032).
+
+The release run, ``make signoff THREADS=8 FLOW_THREADS=8`` in a clean checkout of d2df302, gave SIGNOFF PASS with 29 checks passed and the record compared (section Release run of d2df302). The release commit is 86272bf, which adds the analyzer CRC check to the bench, the documents and the renewed record to the flow inputs of d2df302.
 
 What changed since release 1.4
 ------------------------------
@@ -9,7 +11,39 @@ What changed since release 1.4
 - ``flow/spares.tcl`` inserts 131 spare groups before global placement, fixed and don't-touch (99bf6e8): 99 general groups on a grid, 8 buffers at each end of every regfile pin channel and 8 groups of 14 buffers at the register port pins, 1,920 cells and 169.3 um2 in all (Dinajpur-FXI specification, Floorplan, Spare cells). The floorplan check holds them to the specification and fails on a bad database (``make_bad_spares.tcl``).
 - The project's own RTL build of the bench checks every gated memory clock against its macro's enable and ``scan_en``, and fails on a read gate held open (9e77487). Sign-off's bench may not look inside the design, so it does not carry the check (doc/verification.rst, Memory clock check).
 - The ECO stage has a metal-only mode, its own sign-off configuration ``signoff/dinajpur_fxi_eco.toml`` and the trial target ``make eco-metal`` (8e19596). The base configuration's shared settings moved into ``signoff/dinajpur_fxi.common.toml``, which both include.
+- The CRC of the corruption engine starts at every tagged block 0 and goes on at the tagged blocks 1 and 2 that follow it, expected or not (7ed0032, section CRC rule below). The bench gained an analyzer CRC check (53fc3b7).
 - Two fixes came from the candidate run below. The ECO stage keeps the routing when its repair changes no net (32325db), and the flow's SDC sets ``test_mode`` free so that its port wire is buffered (6c01a05).
+
+CRC rule
+--------
+
+The engine used to start its CRC only at an expected block 0 and to replace the field only in a frame whose blocks 0 and 1 had both passed as expected blocks, while the apply stage folds every expected block. The first tagged frame after a core reset or a relock, and the frame after a missed frame, pass block 0 as an unexpected block and block 1 as an expected one, so they left with block 1 changed and the CRC that came in. The engine now starts the CRC at every tagged block 0, goes on at a tagged block 1 that equals the prediction and replaces the field at a tagged block 2 that equals it, whenever a rule matched block 0, 1 or 2 as an expected block (Dinajpur-FXI specification, Corruption engine, CRC). The reference model states the same rule. A frame of which a DELAY decrease dropped block 0 or 1 still keeps its field.
+
+The model and the RTL follow the same paragraph, so the bench now also frames each member's transmit stream on its own and checks the CRC of every frame whose block 0 has the pattern (doc/verification.rst, Analyzer CRC check). ``core_reset`` gained member 0 at full rate with an XOR of 0x5A on bits [15:8] of block 1 in any frame, from the first tagged frame after the reset and with two single missed frames. On the earlier rule the analyzer failed these runs, and ``make check-crc-negative`` (in CI) repeats the first on a patched copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frames with a wrong CRC on the earlier rule
+   * - ``core_reset``
+     - 3 of member 0: frame 16, the first tagged frame after the reset, and frames 20 and 25, each after a missed frame
+   * - ``multiframe``
+     - 6: member 1 in the first tagged frame after power-up and after the core reset, member 2 in the first tagged frame of three of its multiframe locks and after its single missed frame
+   * - ``delay``
+     - 1 of member 0: the first tagged frame
+   * - ``workload``
+     - 1 of member 1: the first tagged frame
+
+The model failed the same runs and also ``mgmt_reset``, ``lock_dip`` and ``low_divider``. On the present RTL the 12 runs pass, and the analyzer checks 1,915 frames in them, 5 after a missed frame. Coverage stayed at 99.4% of lines and 99.2% of branches, and mutants at 30 of 30 and 19 of 20 with survivor 101 (``signoff run --only lock,design,bench,coverage,mutants``). The 12 runs also passed on the synthesized netlist of the release run (``signoff run --only gatesim``, whose final-netlist half had no database yet).
+
+At the release run's final database, with the flow's own extraction, setup at SS into the engine's registers still has room (``make report-engine-paths``). The worst path from the member's own registers into the CRC register is +207.1 ps (member 3, from ``crc_lane`` through the 48-bit CRC of the field and the replacement mux into ``crc_data``), into the apply register +161.0 ps (member 1, from the bypass copy of the read registers through the match and the fold), and into the transmit register +731.1 ps. The core reset reaches the same registers with +116.1 ps at worst (member 3, ``tx_data``).
+
+.. code-block:: text
+
+   member 1 apply_data from member worst setup slack   161.0 ps from u_member1/u_delay_line/bypass_delayed[1]$_SDFF_PP1_/QN
+   member 3 crc_data   from member worst setup slack   207.1 ps from u_member3/u_corrupt/crc_lane$_SDFF_PP0_/QN
+   member 3 tx_data    from any    worst setup slack   116.1 ps from u_core_reset/rst$_DFF_P_/QN
 
 Placement and global route
 --------------------------
@@ -106,9 +140,104 @@ Sign-off's figures on the candidate's routed database, against release 1.4's fin
 Release run of 6c01a05
 ----------------------
 
-``make signoff THREADS=8 FLOW_THREADS=8`` in a clean checkout of 6c01a05 started at 17:00 UTC. Placement gave ``test_mode`` its port buffer (590 input buffers, 589 before). At global route there was no overflow, and the flow's SDC read +101.4 ps of setup at SS and +10.0 ps of hold at FF, the worst setup path again from the core reset, now to a framer register of member 3. Detailed routing started at 17:33 UTC. Its result, the renewed record and the before-and-after table against release 1.4 are not in this record yet.
+``make signoff THREADS=8 FLOW_THREADS=8`` in a clean checkout of 6c01a05 started at 17:00 UTC. Placement gave ``test_mode`` its port buffer (590 input buffers, 589 before). At global route there was no overflow, and the flow's SDC read +101.4 ps of setup at SS and +10.0 ps of hold at FF, the worst setup path again from the core reset, now to a framer register of member 3. Detailed routing started at 17:33 UTC and was in its fourth pass when the machine stopped and ended the run, so it gave no result. Its flow inputs differ from the release's only in the engine's RTL and a comment in the PLL's Liberty.
 
-CI passed in fresh clones of 8e19596 (970 s) and of 80d25c2 (1,162 s), both with ``env -u HOME THREADS=3 FLOW_THREADS=4 .ci/run`` beside a release run:
+Release run of d2df302
+----------------------
+
+``make signoff THREADS=8 FLOW_THREADS=8`` in a clean checkout of d2df302 started at 03:14 UTC. Global routing ended with no overflow and 262 hold buffers, and our own OpenSTA session on the global-route database read +52.3 ps of setup at SS with the flow's SDC. The worst path ran from the core reset register through five buffer stages of its fanout (BUFx6f, two BUFx5, a BUFx2 with 17 loads and a BUFx5 with 41) into the enable of a rule word's clock gate in member 3. Like the reset path into the CRC gate of the judge above, it depends on how placement buffers the reset. The slack was positive, so the run went on.
+
+Detailed routing took 2 h 25 min (23.0 GB) and ended with no violation. The ECO stage read ``routed: worst setup slack 48.8 ps, worst hold slack 4.4 ps`` and ``no timing repair needed``, so the routing stayed as it was. Sign-off passed every check, and ``make check-final`` passed with each bad input rejected:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 289 s
+   PASS  clocks       13 of 13 items passed, 1193 s
+   PASS  power        5 of 5 items passed, 1480 s
+   PASS  gatesim      24 of 24 items passed, 2193 s
+   PASS  mutants      2 of 2 items passed, 2324 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Sign-off's worst setup path at SS is the one of global route, +48.8 ps (``u_core_reset/rst`` to ``u_member3/u_corrupt/u_rule_bank/g_rule[0].g_word[2].u_gate``). The record compared within its bands against release 1.4's rows. We renewed it on this run's database (``signoff run --record`` of the recorded checks) so that later runs compare against release 1.5.
+
+Release commit 86272bf
+----------------------
+
+86272bf adds the renewed record, the excerpts and the picture to the bench and documents that followed d2df302 (53fc3b7, 04fa8a6, de43533), and changes no flow input. The release run's checkout was updated to it, and ``make signoff THREADS=8 FLOW_THREADS=8`` ran there again with the flow up to date, so only the views, sign-off and ``make check-final`` ran, now with the analyzer CRC check in the bench and its gate-level runs. ``signoff run --release`` ran beside it on the same database.
+
+Both runs had not ended when this record was written.
+
+Before and after
+----------------
+
+Release 1.4's figures are those of its record (runs/release_1_4.rst). Release 1.5's come from this run's sign-off and ``make check-final``, and its cell counts from the databases by instance name and master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - placed cells (sign-off's count)
+     - 58,592
+     - 60,211
+   * - spare cells (``spare_*``), of them TIELO
+     - none
+     - 1,920, 131
+   * - hold buffers (``hold*`` cells of the final database)
+     - 4,133
+     - 4,239
+   * - tie cells outside the spares
+     - not recorded
+     - 904
+   * - logic cells (sign-off's count of the synthesized netlist)
+     - not recorded
+     - 48,569
+   * - standard-cell area (um2)
+     - 8,547.7
+     - 8,718.1
+   * - utilization at placement, final (%)
+     - 56.3, 58.8
+     - 57.0, 59.5
+   * - setup slack func SS, TT, FF (ps)
+     - +153.8, +270.8, +316.7
+     - +48.8, +270.9, +315.5
+   * - hold slack func SS, TT, FF (ps)
+     - +24.4, +15.1, +5.3
+     - +21.5, +15.0, +5.9
+   * - setup slack shift SS (ps); hold slack shift FF (ps)
+     - +879.8; +3.0
+     - +876.5; +2.9
+   * - insertion and skew at SS, FF (ps)
+     - 269.6 and 39.5, 175.5 and 30.8
+     - 259.4 and 39.5, 175.8 and 35.3
+   * - memory clock pins against the registers' mean, SS and FF (ps)
+     - -9.4, -12.3
+     - -10.3, -12.3
+   * - clock-pin slew at TT (ps)
+     - 36.6
+     - 36.5
+   * - SLVT share of standard cells
+     - 18.0%
+     - 18.6% (11,191 of 60,211)
+   * - IR drop VDD, VSS, VDDA, VSSA
+     - 0.73%, 1.07%, 0.11%, 0.12%
+     - 0.74%, 1.07%, 0.11%, 0.12%
+   * - workload power at TT (mW)
+     - 100.7
+     - 100.8
+   * - detailed routing (8 threads)
+     - 2 h 20 min, 22.7 GB
+     - 2 h 25 min, 23.0 GB
+
+The setup slack at SS fell by 105 ps, all of it on the core reset's fanout, which placement buffered deeper with the spare groups in place (section Placement and global route). The engine's own paths kept more than 160 ps. The spares add 169.3 um2, and the remaining area and the 106 extra hold buffers come from the new placement.
+
+The layout picture (runs/figures/routed.png) and the excerpts in runs/excerpts come from this run.
+
+
+
+CI passed in fresh clones of 8e19596 (970 s), 80d25c2 (1,162 s), 04fa8a6 (1,339 s) and de43533 (1,448 s, with ``make check-crc-negative``), all with ``env -u HOME THREADS=3 FLOW_THREADS=4 .ci/run`` beside a release run:
 
 .. code-block:: text
 
@@ -121,7 +250,7 @@ CI passed in fresh clones of 8e19596 (970 s) and of 80d25c2 (1,162 s), both with
 Metal-only ECO
 --------------
 
-The trial of the metal-only path on the release database has not run, since that database does not exist yet. The mode was tried on a scratch copy of release 1.4's final database, into which a scratch script (not committed) put spare groups in place of fill on the same grid. At a hold request of 10 ps the repair added 64 ``BUFx2_ASAP7_75t_R`` for 64 endpoints, 29 of them at the receive inputs on the west edge, and every one was mapped onto a spare: 50 onto ``BUFx2_ASAP7_75t_R``, 5 onto ``BUFx4f_ASAP7_75t_R`` and 9 onto ``BUFx2_ASAP7_75t_L``, at 8.6 um on average and 19.1 um at most. The routing was left out.
+The trial of the metal-only path on the release database has not run. It needs its own full detailed route of about two hours, and the release run left no room for it in the session. The mode was tried on a scratch copy of release 1.4's final database, into which a scratch script (not committed) put spare groups in place of fill on the same grid. At a hold request of 10 ps the repair added 64 ``BUFx2_ASAP7_75t_R`` for 64 endpoints, 29 of them at the receive inputs on the west edge, and every one was mapped onto a spare: 50 onto ``BUFx2_ASAP7_75t_R``, 5 onto ``BUFx4f_ASAP7_75t_R`` and 9 onto ``BUFx2_ASAP7_75t_L``, at 8.6 um on average and 19.1 um at most. The routing was left out.
 
 .. code-block:: text
 

@@ -166,3 +166,23 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 60,639 (sign-off's placed cells, 1,920 spares)
      - 8,724
+   * - :doc:`release_1_5` (release run of 6c01a05)
+     - 6c01a05
+     - detailed routing, ended in its fourth pass by a stop of the machine; no result
+     - +101.4 at global route (flow's SDC)
+     - 0
+     - +10.0 at global route (flow's SDC)
+     - 0
+     - not finished
+     - not counted
+     - not counted
+   * - :doc:`release_1_5` (release)
+     - d2df302
+     - sign-off, SIGNOFF PASS (29 passed); ``make check-final`` passed
+     - +48.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 60,211 (sign-off's placed cells, 1,920 spares)
+     - 8,718
