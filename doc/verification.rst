@@ -155,7 +155,7 @@ Shift is covered only as far as the memory clocks go. The bench holds both reset
 Gate-level simulation
 ---------------------
 
-Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs. The analyzer CRC check and the ``core_reset`` stimulus added with it passed the 12 runs on the synthesized netlist of the release run of d2df302 (``signoff run --only gatesim``). They have not been run on its final netlist.
+Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs. The analyzer CRC check and the ``core_reset`` stimulus added with it passed 24 of 24 on both netlists of the release run of d2df302, in ``make signoff`` at 86272bf.
 
 Mutants
 -------

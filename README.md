@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off at release 1.5 (commit 86272bf; flow inputs of d2df302).** Release 1.5 puts spare cells into the base layers, gives the ECO stage a metal-only mode with its own sign-off configuration, checks the 32 gated memory clocks in the bench's own RTL build, and mends the corruption engine's CRC rule: a frame that a rule changed now leaves with a CRC over its sent blocks 0 to 2 also when its block 0 or 1 passed as an unexpected block, such as the first tagged frame after a core reset and the frame after a missed frame (7ed0032). The bench checks this with an analyzer CRC check of its own (53fc3b7). The release was laid out anew, with no ECO. `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of d2df302 gave SIGNOFF PASS (29 passed, the record compared) and `make check-final` passed. At the release commit 86272bf, which renews the record and adds the bench's analyzer CRC check and documents to the same flow inputs, `make signoff` with the flow up to date and `signoff run --release` were started on the same database. At this commit both had passed every check that had ended, the bench with the analyzer CRC check included, and drc, gatesim, mutants and the record had not ended, so the SIGNOFF PASS rests on the run of d2df302 (runs/release_1_5.rst). runs/release_1_5.rst has the record and the before-and-after table against release 1.4 (2e7808d), which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in fresh clones of 04fa8a6 (1,339 s) and de43533 (1,448 s).
+**Status: signed off at release 1.5 (commit 86272bf; flow inputs of d2df302).** Release 1.5 puts spare cells into the base layers, gives the ECO stage a metal-only mode with its own sign-off configuration, checks the 32 gated memory clocks in the bench's own RTL build, and mends the corruption engine's CRC rule: a frame that a rule changed now leaves with a CRC over its sent blocks 0 to 2 also when its block 0 or 1 passed as an unexpected block, such as the first tagged frame after a core reset and the frame after a missed frame (7ed0032). The bench checks this with an analyzer CRC check of its own (53fc3b7). The release was laid out anew, with no ECO. `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of d2df302 gave SIGNOFF PASS (29 passed, the record compared) and `make check-final` passed. At the release commit 86272bf, which renews the record and adds the bench's analyzer CRC check and documents to the same flow inputs, `make signoff` with the flow up to date gave SIGNOFF PASS (29 passed, the renewed record compared, gatesim 24 of 24 with the analyzer CRC check); its `make check-final` and the `signoff run --release` beside it had not ended at this commit. runs/release_1_5.rst has the record and the before-and-after table against release 1.4 (2e7808d), which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in fresh clones of 04fa8a6 (1,339 s) and de43533 (1,448 s).
 
 ## Targets against results
 
