@@ -237,7 +237,9 @@ package fxi_model_pkg;
     localparam int CONFIRM = 1;
     localparam int LOCKED = 2;
 
-    int unsigned spacing;
+    int unsigned spacing;           // the spacing that the position count uses
+    int unsigned spacing_written;   // the SPACING register
+    bit          spacing_pending;   // a write under frame lock waits for the next block 0 position
     int unsigned segment;
     int unsigned frame_blocks;
     int          state;
@@ -270,6 +272,8 @@ package fxi_model_pkg;
 
     function void reset();
       spacing = SPACING_RESET;
+      spacing_written = SPACING_RESET;
+      spacing_pending = 1'b0;
       segment = 20 * spacing + 1;
       frame_blocks = 8 * segment;
       state = SEARCH;
@@ -295,11 +299,22 @@ package fxi_model_pkg;
       multiframe_start = 1'b0;
     endfunction
 
+    // Under frame lock the write waits for the next block 0 position; otherwise the search restarts.
     function void write_spacing(bit [31:0] data);
-      spacing = spacing_stored(data);
+      spacing_written = spacing_stored(data);
+      if (state == LOCKED) begin
+        spacing_pending = 1'b1;
+      end else begin
+        use_written_spacing();
+        state = SEARCH;
+      end
+    endfunction
+
+    function void use_written_spacing();
+      spacing = spacing_written;
       segment = 20 * spacing + 1;
       frame_blocks = 8 * segment;
-      state = SEARCH;
+      spacing_pending = 1'b0;
       mf_lock = 1'b0;
       frame_tagged = 1'b0;
     endfunction
@@ -411,6 +426,12 @@ package fxi_model_pkg;
           count++;
           if (count == frame_blocks) begin
             count = 0;
+          end
+          if (count == 0 && spacing_pending) begin
+            // The held write: both locks drop and the search restarts at this block.
+            use_written_spacing();
+            state = pattern ? CONFIRM : SEARCH;
+            return result;
           end
           if (count == 0) begin
             start_frame(pattern, payload);

@@ -56,6 +56,7 @@ module fxi_framer (
     logic [4:0] frame;
     logic [4:0] slot;
     logic       lock_loss;
+    logic       dropped;         // a held SPACING write dropped the locks at this block
   } step_t;
 
   // POSITION COUNT
@@ -79,7 +80,9 @@ module fxi_framer (
   endfunction
 
   // ONE VALID BLOCK
-  function automatic step_t step(input state_t current, input logic valid, input logic pattern, input logic omf, input logic [9:0] spacing_value);
+  // A held SPACING write (drop) takes effect at the next block 0 position: the locks drop there
+  // and the search restarts at that block.
+  function automatic step_t step(input state_t current, input logic valid, input logic pattern, input logic omf, input logic [9:0] spacing_value, input logic drop);
     step_t      result;
     logic       frame_start;
     logic [4:0] next_frame;
@@ -91,6 +94,7 @@ module fxi_framer (
     result.frame = current.frame;
     result.slot = 5'd31;
     result.lock_loss = 1'b0;
+    result.dropped = 1'b0;
     if (valid) begin
       case (current.mode)
         SEARCH: begin
@@ -118,7 +122,19 @@ module fxi_framer (
         end
         default: begin
           result.state = advance(current, spacing_value);
-          if (frame_start) begin
+          if (frame_start & drop) begin
+            result.dropped = 1'b1;
+            result.state.mode = SEARCH;
+            result.state.multiframe = 1'b0;
+            result.state.frame_tagged = 1'b0;
+            if (pattern) begin
+              result.state.mode = CONFIRM;
+              result.state.overhead = 1'b0;
+              result.state.block = 3'd0;
+              result.state.slot = 5'd0;
+              result.state.repetition = 10'd1;
+            end
+          end else if (frame_start) begin
             result.state.frame = next_frame;
             if (!pattern) begin
               result.state.missed = 1'b1;
@@ -145,7 +161,7 @@ module fxi_framer (
           end
           result.overhead = current.overhead & result.state.frame_tagged;
           result.frame = result.state.frame;
-          result.slot = current.overhead ? 5'd31 : current.slot;
+          result.slot = (current.overhead | result.dropped) ? 5'd31 : current.slot;
         end
       endcase
     end
@@ -189,20 +205,47 @@ module fxi_framer (
   assign write_next = |detect_valid;
 
   // STAGE 3: TAG
-  state_t state;
-  step_t  lane0;
-  step_t  lane1;
-  state_t state_next;
+  state_t     state;
+  step_t      lane0;
+  step_t      lane1;
+  state_t     state_next;
+  logic       spacing_pending;     // a SPACING write taken under frame lock waits for the next block 0 position
+  logic       spacing_pending_next;
+  logic [9:0] spacing_held;        // the spacing of the frame in flight while a write waits
+  logic [9:0] spacing_lane0;
+  logic [9:0] spacing_lane1;
+  logic       lane1_drop;
 
-  assign lane0 = step(state, detect_valid[0], detect_pattern[0], detect_data[11], spacing);
-  assign lane1 = step(lane0.state, detect_valid[1], detect_pattern[1], detect_data[77], spacing);
+  assign spacing_lane0 = spacing_pending ? spacing_held : spacing;
+  assign lane0 = step(state, detect_valid[0], detect_pattern[0], detect_data[11], spacing_lane0, spacing_pending);
+  assign lane1_drop = spacing_pending & ~lane0.dropped;
+  assign spacing_lane1 = lane1_drop ? spacing_held : spacing;
+  assign lane1 = step(lane0.state, detect_valid[1], detect_pattern[1], detect_data[77], spacing_lane1, lane1_drop);
 
-  // A SPACING write drops both locks at once and restarts the search.
+  // A SPACING write under frame lock is held until the next block 0 position, so the frame in flight
+  // keeps its spacing and its tags; without frame lock it restarts the search at once.
   always_comb begin
     state_next = lane1.state;
+    spacing_pending_next = lane1_drop & ~lane1.dropped;
     if (spacing_write) begin
-      state_next.mode = SEARCH;
-      state_next.multiframe = 1'b0;
+      if (lane1.state.mode == LOCKED) begin
+        spacing_pending_next = 1'b1;
+      end else begin
+        state_next.mode = SEARCH;
+        state_next.multiframe = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spacing_pending <= 1'b0;
+      spacing_held <= '0;
+    end else begin
+      spacing_pending <= spacing_pending_next;
+      if (!(lane1_drop & ~lane1.dropped)) begin
+        spacing_held <= spacing;
+      end
     end
   end
 
