@@ -376,7 +376,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - DELAY written in traffic
      - takes effect at one entry boundary. A decrease drops exactly ``F - d`` entries, an increase holds the output for ``d - F`` writes. No entry is sent twice or out of order.
    * - SPACING written while locked
-     - frame and multiframe lock drop at once, and the search restarts.
+     - the frame in flight is counted with the old spacing and tagged whole. Frame and multiframe lock drop at the next block 0 position, where the search restarts with the new spacing. STATUS shows lock until then, up to one frame of valid blocks after the write. Without traffic the lock is kept.
    * - counter or timestamp read while it changes
      - the read returns the value before or after that cycle's change. The order is free.
    * - PHY_MAP, GROUP or PHY_NUMBER read while the framer updates them

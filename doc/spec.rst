@@ -63,7 +63,7 @@ The framer (``fxi_framer``) examines every valid block.
 - Search. A block with the pattern becomes the candidate block 0 and the count starts at it. Patterns seen before the count reaches one frame are ignored.
 - Confirm. The block exactly ``8 x (20 x S + 1)`` blocks after the candidate must carry the pattern. If it does, frame lock is set and that block is block 0 of a frame. If it does not, the search starts again from the next block.
 - Locked. Blocks 1 to 7 and the data blocks are placed by count. At each block 0 position the pattern is checked. A frame whose block 0 lacks the pattern is a missed frame, and none of its eight overhead blocks is tagged. Two missed frames in a row drop frame lock, increment LOCK_LOSSES and restart the search from the next block.
-- A write to SPACING drops frame lock at once and restarts the search, without counting a lock loss.
+- SPACING write. Under frame lock the frame in flight keeps its spacing and its tags. At the next block 0 position frame and multiframe lock drop, that block passes untagged, and the search restarts at that block with the new spacing, so a pattern there is the new candidate. Without frame lock a write restarts the search at once. Neither counts a lock loss. A second write before the drop changes only the spacing that the search then uses.
 
 Multiframe lock starts when frame lock is set. The OMF bit of the confirming block is the reference. At each later block 0 that has the pattern:
 
@@ -104,7 +104,7 @@ Each member checks that calendar slots keep their order through the delay line. 
 
 An entry that holds a break adds 1 to SLOT_BREAKS, which saturates at 0xFFFF, so a reading of 0 always means that no break was seen. The count is made two cycles after the entry reaches the read register, before its blocks reach the transmit port.
 
-The framer gives slot 0 to the first data block after each overhead block and after frame lock is set, and it tags slot 31 from the moment lock drops or SPACING is written. Lock, lock loss, SPACING writes and the core reset therefore give no break, and neither does a DELAY increase, because no entry is lost and no unwritten entry is sent. A DELAY decrease drops ``F - d`` entries at once. The first slotted block sent after the drop is then a break, unless it happens to carry the expected slot or an unslotted block comes first. A decrease thus counts 0 or 1.
+The framer gives slot 0 to the first data block after each overhead block and after frame lock is set, and it tags slot 31 from the moment lock drops, which for a SPACING write under frame lock is the next block 0 position. Lock, lock loss, SPACING writes and the core reset therefore give no break, and neither does a DELAY increase, because no entry is lost and no unwritten entry is sent. A DELAY decrease drops ``F - d`` entries at once. The first slotted block sent after the drop is then a break, unless it happens to carry the expected slot or an unslotted block comes first. A decrease thus counts 0 or 1.
 
 The slot tags and valids are taken into registers of their own beside the read registers, from the memory word and the bypass copy, so the check puts no load on the path into the corruption engine.
 
@@ -119,7 +119,7 @@ Fold. A rule matches the predicted block when it is enabled, its block position 
 
 Substitute calendar. A matching rule with the substitute flag also covers payload bits [47:16] of block 1 as an overwrite, with the client field of substitute table entry ``2f`` in bits [31:16] and of entry ``2f + 1`` in bits [47:32], in its own priority place. Within bits [47:16] the substitute rule overwrites with the table clients whatever its own mask, value or operation say, and a higher-numbered matching rule still overrides it. The engine reads entry ``2f`` and then ``2f + 1`` in the two cycles after block 0 of frame ``f`` passes the engine.
 
-CRC. The engine computes the CRC of the sent bits of blocks 0 to 2 of a frame. It starts at every tagged block 0, goes on at a tagged block 1 that follows it, and ends at a tagged block 2 that follows that block 1, whether or not these blocks are expected. A frame is touched when a rule matched its block 0, 1 or 2 as an expected block, and marked bad when such a rule has the bad-CRC flag. At that block 2 of a touched frame the CRC field is replaced by the computed CRC, inverted in every bit if the frame is marked bad, so a frame that a rule changed leaves with a CRC over the blocks that were sent, unless a DELAY decrease dropped its block 0 or 1. Rule bits over the CRC field have no effect in that case. In a frame that no rule touched, the field passes unchanged, so an input CRC error reaches the analyzer as it came.
+CRC. The engine computes the CRC of the sent bits of blocks 0 to 2 of a frame. It starts at every tagged block 0, goes on at a tagged block 1 that follows it, and ends at a tagged block 2 that follows that block 1, whether or not these blocks are expected. A frame is touched when a rule matched its block 0, 1 or 2 as an expected block, and marked bad when such a rule has the bad-CRC flag. At that block 2 of a touched frame the CRC field is replaced by the computed CRC, inverted in every bit if the frame is marked bad, so a frame that a rule changed leaves with a CRC over the blocks that were sent, unless a DELAY decrease dropped its block 0 or 1. Blocks 0 to 2 of a frame are tagged together or not at all, because lock drops only at a block 0 position. Rule bits over the CRC field have no effect in that case. In a frame that no rule touched, the field passes unchanged, so an input CRC error reaches the analyzer as it came.
 
 Tables and skew monitor
 ~~~~~~~~~~~~~~~~~~~~~~~
