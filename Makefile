@@ -57,6 +57,7 @@ ci-function:
 	$(MAKE) check-memory-clocks
 	$(MAKE) check-memory-clocks-negative
 	$(MAKE) check-crc-negative
+	$(MAKE) check-spacing-negative
 
 # The early sign-off runs beside the checks on the placed database.
 ci-flow:
@@ -78,8 +79,8 @@ bench:
 
 # The bench's own RTL build binds a check to each of the 32 memory clock
 # gates, which sign-off's bench may not reach, and repeats its runs with the
-# memory_clocks run added.
-.PHONY: check-memory-clocks check-memory-clocks-negative check-crc-negative
+# memory_clocks and spacing_writes runs added.
+.PHONY: check-memory-clocks check-memory-clocks-negative check-crc-negative check-spacing-negative
 
 check-memory-clocks:
 	tb/memory_clock_sim.sh --threads $(THREADS)
@@ -103,6 +104,7 @@ check-negative:
 	python3 tests/cases/scan/broken_chain.py
 	$(MAKE) check-memory-clocks-negative
 	$(MAKE) check-crc-negative
+	$(MAKE) check-spacing-negative
 
 check-memory-clocks-negative:
 	tests/cases/bench/open_memory_gate.sh
@@ -110,6 +112,10 @@ check-memory-clocks-negative:
 # The engine's CRC rule from before the fix, which the analyzer CRC check must reject
 check-crc-negative:
 	tests/cases/bench/old_crc_rule.sh
+
+# The framer's SPACING rule from before the fix, which the analyzer CRC check must reject
+check-spacing-negative:
+	tests/cases/bench/old_spacing_drop.sh
 
 # SIGN-OFF
 # From a clean checkout: the flow to the GDS, the hand-off views, the sign-off
