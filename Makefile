@@ -79,7 +79,7 @@ bench:
 
 # The bench's own RTL build binds a check to each of the 32 memory clock
 # gates, which sign-off's bench may not reach, and repeats its runs with the
-# memory_clocks and spacing_writes runs added.
+# memory_clocks run added.
 .PHONY: check-memory-clocks check-memory-clocks-negative check-crc-negative check-spacing-negative
 
 check-memory-clocks:

@@ -45,11 +45,11 @@ A wrong CRC fails the run with a line that names the member, the frame (numbered
 
    21301.003 ns test=core_reset MISMATCH analyzer CRC member 0 frame 16, block 0 sent in core cycle 22256: CRC field ab8a, CRC of the sent blocks 0 to 2 b0d0
 
-Each run ends with the counts of every member: frames checked, those of them after a missed frame, those with a wrong CRC, and frames not checked. Over the 12 runs of ``design.json`` the bench checked 1,915 frames, 5 of them after a missed frame, and left 1,583 unchecked. Without the restart at a SPACING write the same runs check 1,918 frames, two more in ``core_reset`` and one more in ``registers``, and the ``spacing_writes`` run checks 149 frames of member 0 and 479 over its four members. The earlier bench passed the 13 runs of our own RTL build with 20 further seeds (``+verilator+seed+2`` to ``21``), 40,442 frames checked. The present bench passed its 14 runs there with the same 20 seeds, 280 runs with 50,080 frames checked, and every seed placed the SPACING writes alike.
+Each run ends with the counts of every member: frames checked, those of them after a missed frame, those with a wrong CRC, and frames not checked. In ``signoff run --only lock,design,bench`` the 12 runs of ``design.json`` checked 2,397 frames, 6 of them after a missed frame, and left 1,583 unchecked. ``lock`` checked 1,109 of them, 150 on member 0, of which 149 came after the core reset that starts its SPACING writes in traffic. The bench passed the 13 runs of our own RTL build with 20 further seeds (``+verilator+seed+2`` to ``21``), 260 runs with 50,082 frames checked, and every seed placed the SPACING writes alike.
 
 ``make check-crc-negative`` runs ``tests/cases/bench/old_crc_rule.sh``. It applies ``old_crc_rule.patch`` to a copy of the RTL, which puts back an earlier CRC rule of the engine (a new CRC only for a frame whose blocks 0 and 1 both passed as expected blocks), and runs ``core_reset`` on it in our own RTL build. The run must fail with the analyzer's lines, with at least two frames with a wrong CRC and one of them after a missed frame. The script fails when the patch does not apply. The case takes about 45 s.
 
-``make check-spacing-negative`` runs ``tests/cases/bench/old_spacing_drop.sh`` in the same way. Its patch puts back the framer's earlier SPACING rule, which dropped frame and multiframe lock in the cycle that took the write, and it runs ``spacing_writes``. The run must fail with the analyzer's lines for member 0, and with at least as many frames of member 0 with a wrong CRC as the run counts writes held first between block 1 and block 2, and at least two. Both cases share their steps in ``tests/cases/bench/analyzer_case.sh``.
+``make check-spacing-negative`` runs ``tests/cases/bench/old_spacing_drop.sh`` in the same way. Its patch puts back the framer's earlier SPACING rule, which dropped frame and multiframe lock in the cycle that took the write, and it runs ``lock``. The run must fail with the analyzer's lines for member 0, and with at least as many frames of member 0 with a wrong CRC as the run counts writes held first between block 1 and block 2, and at least two. It failed with 6 frames of member 0 with a wrong CRC from 4 such writes. The STATUS read after the held write at the reset spacing failed as well, since the old rule drops the lock without traffic. Both cases share their steps in ``tests/cases/bench/analyzer_case.sh``, and this one takes about 60 s.
 
 Timing of register writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,7 +58,7 @@ A register write reaches the core at an unknown cycle between the request and th
 
 - DELAY: before and after the change are both tried, cycle by cycle. Once the output follows the new value it must keep to it, which leaves exactly ``F - d`` entries dropped in one run, or the output held for ``d - F`` writes, and no entry sent twice or out of order.
 - Rule words and substitute entries: every configuration version that the fold of a block may have seen is tried, and all engine states that explain the output so far are kept. This is the order-free case of the interface notes.
-- SPACING: the model takes a write from the register port at its acknowledge. Under frame lock a write acts only at the next block 0 position, so the model and the core can differ only where a block at a block 0 position under frame lock, or a block without frame lock, arrives between the request and the acknowledge. The bench fails the run with a bench error when one does. Every run but ``spacing_writes`` writes SPACING only while the member's traffic is paused, and ``spacing_writes`` times its writes in traffic as below.
+- SPACING: the model takes a write from the register port at its acknowledge. Under frame lock a write acts only at the next block 0 position, so the model and the core can differ only where a block at a block 0 position under frame lock, or a block without frame lock, arrives between the request and the acknowledge. The bench fails the run with a bench error when one does. Every run writes SPACING only while the member's traffic is paused, apart from the last part of ``lock``, which times its writes in traffic as below.
 - Counters, status and decoded fields are read in traffic. A read must match a value that the model held within the access window, plus a short register lag. Reads after traffic stops are exact.
 
 Resets follow the specification: after a reset is asserted the output may finish the entries already in flight, then stays invalid until the model restarts. Traffic pauses from the end of the reset until the bench has seen the core ready, so the model restarts on the first block that the core can take.
@@ -85,7 +85,7 @@ At PLL_DIV 10 the core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``m
      - all four members at 73.5% of lanes for about 25,000 cycles, spacings 2 and 3, delays 0, 45, 127 and 9, rules of every kind, CRC errors; registers read in traffic; SLOT_BREAKS at 0 on every member; prints the figures below
      - power and throughput, DR-22
    * - ``lock``
-     - frame lock at the reset spacing (163,688 blocks per frame at full rate) and at spacings 2 and 3, with the overhead on lane 0 and on lane 1; no lock before the confirming block; a false pattern before the first frame; a SPACING write under frame lock without traffic keeps the lock, since the lock drops only at the next block 0 position
+     - frame lock at the reset spacing (163,688 blocks per frame at full rate) and at spacings 2 and 3, with the overhead on lane 0 and on lane 1; no lock before the confirming block; a false pattern before the first frame; a SPACING write under frame lock without traffic keeps the lock, since the lock drops only at the next block 0 position; then a minimum core reset, and member 0 at spacing 2, full rate and DELAY 0 with an XOR rule on block 1 of every frame, SPACING written again with its own value 18 times in traffic (below) and the analyzer checking every frame of member 0, while members 1 to 3 run at 73.5%
      - DR-01
    * - ``multiframe``
      - traffic from frame 20 with rules for frames 3 and 23: no tag, rule, timestamp or table write before multiframe lock; a flipped OMF, one missed frame, two missed frames and a slip of three blocks on member 2, and two missed frames on member 0, with LOCK_LOSSES; the decoded table keeps its old calendar across a core reset until the new multiframe lock
@@ -117,24 +117,23 @@ At PLL_DIV 10 the core clock runs 4.25 times as fast as ``mgmt_clk``, so the ``m
    * - ``low_divider``
      - from a random state, PLL_DIV 1 (9.41 ns) with the period checked and traffic with rules and delays; the core reset sweep of ``core_reset_phase`` over 24 core cycles; a minimum management reset in each of 16 mgmt cycles of a core write and read, each followed by the relock at 10, reset values and a return to 1; then, as an error case, management resets of one cycle in mgmt cycles 1 to 8 of a core access at PLL_DIV 1 and in each of 12 mgmt cycles of a core write and read at PLL_DIV 10, each with a read of another core register raised as the reset ends, which must be answered once with its own data; traffic again at 10
      - DR-23 to DR-27
-   * - ``spacing_writes``
-     - member 0 at full rate and DELAY 0 with an XOR rule on block 1 of every frame, SPACING written again with its own value 18 times in traffic (below), with the analyzer checking every frame of member 0; members 1 to 3 at 73.5%
-     - none
-
-The ``spacing_writes`` run is not in ``design.json``, which holds the 12 runs that sign-off's bench allows. ``signoff/dinajpur_fxi.toml`` lists it as an extra bench, so sign-off's coverage and mutants checks run it, but its bench and gatesim checks do not, and neither does a release run. Our own RTL build runs it with the memory clock check (Memory clock check below).
 
 SPACING writes in traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing at the ports shows when the core took a SPACING write under frame lock, since its only effect comes at the next block 0 position. The ``spacing_writes`` run therefore reckons the take from DELAY writes of the same member, whose first held entry the transmit port shows. Both registers load from the member's request register in the same core cycle, and the framer and the delay line act on the same entry, so a SPACING write raised at the same point is taken at the same entry boundary.
+Nothing at the ports shows when the core took a SPACING write under frame lock, since its only effect comes at the next block 0 position. The last part of ``lock`` therefore reckons the take from DELAY writes of the same member, whose first held entry the transmit port shows. Both registers load from the member's request register in the same core cycle, and the framer and the delay line act on the same entry, so a SPACING write raised at the same point is taken at the same entry boundary.
 
-- While member 0 locks, eight DELAY steps (1 to 8, two raised in each quarter of the core clock period) measure the take, and DELAY then returns to 0. Every step acted on the blocks of the seventh core cycle after ``reg_req`` rose.
-- The phase of the two clocks drifts slowly, so a take may come one core cycle earlier or later than measured. The model takes a timed write before the blocks of the measured cycle, and the write's guard covers one core cycle on either side. A block inside the guard at a block 0 position under frame lock, or without frame lock, fails the run, because the model could then differ from the core. So does a block 1 or block 2 position of a tagged frame, because the count of where the write landed would then be unsure.
+These writes follow the held write at the end of the frame lock part of ``lock``. That write would act only at the next block 0 position of a frame of 163,688 blocks, about 82,000 core cycles at full rate, so a core reset of minimum length restarts the unit instead. Member 0's registers are read back at their reset values, and every member starts again with a new stream at spacing 2.
+
+- While member 0 locks, eight DELAY steps (1 to 8, two raised in each quarter of the core clock period) measure the take, and DELAY then returns to 0. In ``lock`` the steps acted on the blocks of the sixth or the seventh core cycle after ``reg_req`` rose.
+- The phase of the two clocks drifts slowly, so a take may come one core cycle earlier or later than measured. The model takes a timed write before the blocks of the latest measured cycle, and the write's guard covers every take from one core cycle before the earliest measured one to one after the latest. A block inside the guard at a block 0 position under frame lock, or without frame lock, fails the run, because the model could then differ from the core. So does a block 1 or block 2 position of a tagged frame, because the count of where the write landed would then be unsure.
 - Each write is raised at the first request edge whose reckoned take falls after a chosen range of block positions in a chosen frame.
 
 After STATUS reads 0x3, each of nine frames gets two writes. The first one is held by the framer, and the second comes while it is held. The writes go into frames 13 and 29, so the lock that the drop restarts is confirmed on frame 15 or 31 and the next OMF change gives multiframe lock at frame 16 or 0. A second rule, which XORs block 0, joins for the last three frames. The last two writes go into frame 28, and frame 29 misses its pattern, so the drop finds no pattern there and the search goes on to frame 30. After each frame the framer must have dropped the lock at the next block 0 position, without a lock loss, and regained multiframe lock at the frame given above. The run prints where the writes landed and fails if fewer than two of the held writes landed between block 1 and block 2.
 
-.. list-table:: Writes of the ``spacing_writes`` run
+The writes landed as follows, in ``signoff run --only lock,design,bench`` and alike in ``make check-memory-clocks``.
+
+.. list-table:: SPACING writes of ``lock``
    :header-rows: 1
 
    * - landed
@@ -150,7 +149,7 @@ After STATUS reads 0x3, each of nine frames gets two writes. The first one is he
      - 10
      - 1
 
-A one-off build of our own bench with a probe on the framer's write strobe compared the reckoned take with the core's for the 18 writes of this run. It was exact for 16 of them. The other two were taken one core cycle early, inside the guard and in the same place of the frame. The probe reaches inside the design, so it is not part of the bench.
+A one-off build of our own bench with a probe on the framer's write strobe compared the reckoned take with the core's for the 18 writes of ``lock``. It was exact for 17 of them. The other was taken one core cycle early, inside the guard and in the same place of the frame. The probe reaches inside the design, so it is not part of the bench.
 
 The workload prints these figures:
 
@@ -175,15 +174,15 @@ Each of the 32 memory clock pins has a clock gate of its own (Dinajpur-FXI speci
 
    315.773 ns test=memory_clocks MISMATCH memory clock dinajpur_fxi_tb.dut.u_member0.u_delay_line.g_regfile[0].u_regfile.u_read_gate: 1 rising edges in its cycle 1, with enable 0 and scan_en 0
 
-The check runs in RTL only. Sign-off's bench may not reach inside ``dut``, and its design check failed a trial bench with one hierarchical reference to a table's gated clock (``bench/inside``). The check is therefore bound only in our own build, and is not part of the bench that sign-off runs on the RTL or on the netlists, which have no wrappers to bind to in any case. ``make check-memory-clocks`` runs ``tb/memory_clock_sim.sh``, which builds the bench with Verilator from the files of ``design.json``, adds the check and models of the clock gate and the AO22 of the clock muxes (written from their functions), and then runs every run of ``design.json`` and two more, ``memory_clocks`` and ``spacing_writes``. Each run must end with ``BENCH PASS``, with all 32 checks bound (``+memory_clocks=32``). The build took about 27 s and the 13 runs about 10 s on 4 threads. With ``spacing_writes`` added, ``make check-memory-clocks THREADS=4`` took 48 s to build and 19 s for the 14 runs, while a layout run kept 8 other cores busy.
+The check runs in RTL only. Sign-off's bench may not reach inside ``dut``, and its design check failed a trial bench with one hierarchical reference to a table's gated clock (``bench/inside``). The check is therefore bound only in our own build, and is not part of the bench that sign-off runs on the RTL or on the netlists, which have no wrappers to bind to in any case. ``make check-memory-clocks`` runs ``tb/memory_clock_sim.sh``, which builds the bench with Verilator from the files of ``design.json``, adds the check and models of the clock gate and the AO22 of the clock muxes (written from their functions), and then runs every run of ``design.json`` and one more, ``memory_clocks``. Each run must end with ``BENCH PASS``, with all 32 checks bound (``+memory_clocks=32``). ``make check-memory-clocks THREADS=4`` took 48 s to build and 18 s for the 13 runs, while a layout run kept 8 other cores busy.
 
-At the end of every run the bench prints for each gate the cycles checked, the cycles with the enable high, those with the pin held low, those in shift and the failures. A clock that saw no edge fails the run. The runs of ``design.json`` do not exercise every gate, because ``lock``, ``multiframe``, ``rules``, ``registers`` and ``lock_dip`` keep every member at DELAY 0 and ``workload`` keeps member 0 there, so no read clock of those members may run. They are held to the rule above cycle by cycle, and the ``memory_clocks`` run is held to the counts.
+At the end of every run the bench prints for each gate the cycles checked, the cycles with the enable high, those with the pin held low, those in shift and the failures. A clock that saw no edge fails the run. The runs of ``design.json`` do not each exercise every gate, because ``multiframe``, ``rules``, ``registers`` and ``lock_dip`` keep every member at DELAY 0, ``lock`` keeps members 1 to 3 there and ``workload`` keeps member 0 there, so no read clock of those members may run. They are held to the rule above cycle by cycle, and the ``memory_clocks`` run is held to the counts.
 
 - Traffic on all four members at DELAY 5, 45, 85 and 125 until multiframe lock and three frames more, with a substitute entry written and a decoded calendar entry read on each member.
 - Both resets asserted in function mode, then ``test_mode`` high and ``scan_en`` high for 100 ``test_clk`` cycles while the resets are held, so every memory enable is low and only ``scan_en`` can open the gates. The clock muxes switch while both of their clocks are low.
 - Function mode again, the reset values of the core registers and traffic at the reset settings.
 
-Every one of the 32 gates must have at least one cycle with its enable high, one with its pin held low and exactly 100 cycles in shift. In the run of the present bench the regfile write clocks had 6,217 to 6,252 enabled cycles out of 16,523, the read clocks 4,239 to 4,376, and the tables 7 to 34. Over the 14 runs the check judged about 17 million gate cycles.
+Every one of the 32 gates must have at least one cycle with its enable high, one with its pin held low and exactly 100 cycles in shift. In the run of the present bench the regfile write clocks had 6,217 to 6,252 enabled cycles out of 16,523, the read clocks 4,239 to 4,376, and the tables 7 to 34. Over the 13 runs the check judged about 17 million gate cycles.
 
 Shift is covered only as far as the memory clocks go. The bench holds both resets through it, and the scan chains, which the RTL does not have, are left to the scan simulation.
 
@@ -192,14 +191,14 @@ Shift is covered only as far as the memory clocks go. The bench holds both reset
 Gate-level simulation
 ---------------------
 
-Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs. The analyzer CRC check and the ``core_reset`` stimulus added with it passed 24 of 24 on both netlists of the release run of d2df302, in ``make signoff`` at 86272bf. The bench without the analyzer's restart at a SPACING write, with its guard on SPACING writes, has not been run on netlists yet, and gatesim does not run ``spacing_writes`` (Runs).
+Sign-off's ``gatesim`` check repeats every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. In the release run of commit a301ffa (release 1.2) the 11 runs of that bench passed on both netlists, 22 of 22. The present bench, with ``low_divider`` and the other changes below, passed 24 of 24 on the netlists of that same release database (``signoff run --only lock,design,bench,coverage,mutants,gatesim`` against the flow results of that run), and again 24 of 24 in the release run of commit 5410f34 (release 1.3), whose netlists are the same. The memory clock check is not part of these runs. The analyzer CRC check and the ``core_reset`` stimulus added with it passed 24 of 24 on both netlists of the release run of d2df302, in ``make signoff`` at 86272bf. The present bench, with the analyzer's check of the frame in flight at a SPACING write and the SPACING writes in traffic at the end of ``lock``, has not been run on netlists yet. Its SPACING writes in traffic are part of ``lock``, one of the runs of ``design.json``, so gatesim runs them on both netlists like every other run, as sign-off's bench does on the RTL.
 
 Mutants
 -------
 
 The mutants check of the release run of commit a301ffa caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The present bench catches 30 of 30 and 19 of 20 in the same draw, in the run above and in the release run of commit 5410f34. With the memory clock gates of release 1.4 the draw moved a little (runs/release_1_4.rst), and the same bench caught 30 of 30 and 19 of 20 in the release run of 48e0631 and in ``signoff run --release`` at 2e7808d, 101 again the only survivor. The bench with the memory clock check and the ``memory_clocks`` run gave the same figures (``signoff run --only lock,design,bench,coverage,mutants``), and its 12 runs printed the same entry counts and figures as before, so the workload's stimulus is unchanged. With the analyzer CRC check, its ``core_reset`` stimulus and member 0 of ``delay`` without the bad-CRC rule, the same draw again gave 30 of 30 and 19 of 20 with 101 the only survivor, and coverage stayed at 99.4% of lines and 99.2% of branches. Every run but ``core_reset`` printed the same entry counts and figures as before.
 
-The framer's SPACING rule of commit a60eb00 added branches to ``fxi_framer`` and moved the draw. On that RTL the bench before this change caught 30 of 30 and 18 of 20, with 101 and the new 111 surviving (``signoff run --only mutants`` at 5ab070b). The bench with ``spacing_writes`` and without the analyzer's restart at a SPACING write gave the same draw and the same verdicts, 30 of 30 and 18 of 20 (``signoff run --only mutants`` on the bench of da19965), so mutant 111 came with the RTL and not with the bench. In ``signoff run --only coverage`` it reached 99.4% of lines (701 of 705) and 99.3% of branches (272 of 274), and the runs of ``design.json`` alone 99.4% and 98.9%. The one branch that only ``spacing_writes`` reaches is the drop of a held write at a block 0 position without the pattern. The 12 runs of ``design.json`` printed the same entry counts and figures as before. Each survivor of release 1.2, and 111, is answered as follows.
+The framer's SPACING rule of commit a60eb00 added branches to ``fxi_framer`` and moved the draw. On that RTL the bench of 5ab070b, which wrote SPACING only without traffic, caught 30 of 30 and 18 of 20, with 101 and the new 111 surviving (``signoff run --only mutants`` at 5ab070b), so mutant 111 came with the RTL and not with the bench. The present bench, with the SPACING writes in traffic in ``lock``, gave the same draw and the same verdicts, 30 of 30 and 18 of 20 with 101 and 111 surviving (``signoff run --only mutants``). In ``signoff run --only coverage`` its 12 runs reached 99.4% of lines (701 of 705) and 99.3% of branches (272 of 274), the drop of a held write at a block 0 position without the pattern included. The two branches left are in ``fxi_reg_bridge``. In ``signoff run --only lock,design,bench`` every run but ``lock`` printed the same entry counts and figures as before, and the runs took 41 s in all. Each survivor of release 1.2, and 111, is answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +233,7 @@ Not checked
 - ``scan_out`` and shift mode, which the scan simulation covers, apart from the memory clocks in shift (Memory clock check).
 - The contents of the tables before they are written.
 - The CRC at the analyzer of a member that is not clean and of a frame in flight at a core reset or DELAY drop (Analyzer CRC check). The model checks these frames bit by bit.
-- SPACING writes in traffic below full rate or without frame lock. Only ``spacing_writes`` writes SPACING in traffic, at full rate under frame lock, and the bench fails any write whose guard holds a block 0 position under frame lock or a block without frame lock.
+- SPACING writes in traffic below full rate or without frame lock. Only the last part of ``lock`` writes SPACING in traffic, at full rate under frame lock, and the bench fails any write whose guard holds a block 0 position under frame lock or a block without frame lock.
 - PLL_DIV 2 to 7 and 9. The runs use 10, 8 and 1.
 - At PLL_DIV 1, the joint reset sweep and the requests held through a management reset. At any divider but 10 a management reset also resets the core domain, so both reduce to the management reset cuts that ``low_divider`` makes.
 

@@ -58,7 +58,7 @@ for line in "${listed[@]}"; do
 done
 [ ${#rtl_files[@]} -gt 0 ] && [ ${#bench_files[@]} -gt 0 ] && [ -n "$period" ] || fail "design.json lists no RTL, bench or clock"
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=("${runs[@]}" "+test=memory_clocks" "+test=spacing_writes")
+  tests=("${runs[@]}" "+test=memory_clocks")
 fi
 views=("$root/views/fakeregfile_128x64.sv" "$root/views/fakeram7_64x28.sv" "$root/views/fxi_pll.sv")
 own=("$root/tb/fxi_kit_models.sv" "$root/tb/fxi_memory_clock_check.sv")

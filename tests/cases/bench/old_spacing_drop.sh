@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${1:-$root/build/bench/old_spacing_drop}
-run=spacing_writes
+run=lock
 name=old_spacing_drop
 source "$root/tests/cases/bench/analyzer_case.sh"
 
