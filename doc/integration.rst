@@ -10,7 +10,7 @@ scan ports. The views come from ``make views`` (Views, Hand-off views).
 
 Every figure is timed one corner at a time with the extracted SPEF of a
 routed database. The forwarded clock and boundary tables come from the release
-run of commit d2df302 (release 1.5), and unless a section says otherwise the
+run of commit a60eb00 (release 1.6), and unless a section says otherwise the
 other figures come from the routed database of commit 34365cf (the first full
 pass). The open items that touch the top are listed at the end.
 
@@ -303,7 +303,7 @@ through a BUFx12f and two repeaters along the south strip to the west edge.
 Both carry the PLL's 10 ps period jitter, and in the PLL model they stay low
 until the first lock.
 
-.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit d2df302
+.. list-table:: Rising edge at the forwarded clock pins after the CLK_CORE edge, boundary check of the release run of commit a60eb00
    :header-rows: 1
 
    * - corner
@@ -313,27 +313,27 @@ until the first lock.
      - from the core register mean (ps)
      - fwd_clk_pcs after fwd_clk_ana (ps)
    * - SS
-     - 303.4 to 312.2
-     - +67.9
+     - 301.6 to 310.3
+     - +61.2
      - 254.4 to 256.7
-     - +15.7
-     - 52.3
+     - +10.8
+     - 50.3
    * - TT
-     - 290.6 to 297.8
-     - +107.8
+     - 289.2 to 296.3
+     - +102.4
      - 250.3 to 252.1
-     - +64.8
-     - 43.0
+     - +60.9
+     - 41.5
    * - FF
-     - 284.0 to 290.3
-     - +129.7
+     - 282.7 to 288.9
+     - +125.0
      - 248.1 to 249.7
-     - +91.4
-     - 38.3
+     - +88.1
+     - 36.9
 
 The offset of CLK_FWD is fixed while the core tree speeds up, so both
 forwarded clocks move later against the core registers from SS to FF, by
-about 62 ps for fwd_clk_pcs and 76 ps for fwd_clk_ana. These figures rest on
+about 64 ps for fwd_clk_pcs and 77 ps for fwd_clk_ana. These figures rest on
 the PLL view and count as estimates.
 
 Core interface timing
@@ -361,7 +361,7 @@ what is left for the top's wires and the neighbour's own clock tree and
 registers, from the forwarded clock edge at the block pin, before the top's
 uncertainty.
 
-.. list-table:: Room at the block pins (ps), boundary check of the release run of commit d2df302
+.. list-table:: Room at the block pins (ps), boundary check of the release run of commit a60eb00
    :header-rows: 1
 
    * - corner
@@ -371,31 +371,31 @@ uncertainty.
      - transmit hold
      - ``core_rst_n``, source to pin
    * - SS
-     - 664.7
-     - 139.1
-     - 798.2
-     - 52.2
-     - 876.4
+     - 688.6
+     - 127.3
+     - 739.2
+     - 58.2
+     - 885.8
    * - TT
-     - 697.9
-     - 147.4
-     - 894.9
-     - -18.3
-     - 897.0
+     - 713.5
+     - 141.9
+     - 862.7
+     - -13.7
+     - 903.4
    * - FF
-     - 712.3
-     - 153.5
-     - 949.7
-     - -58.1
-     - 907.0
+     - 722.8
+     - 150.3
+     - 931.2
+     - -54.8
+     - 911.9
 
 A PCS that launches on fwd_clk_pcs must bring its data to every rx pin within
-664.7 ps of the edge at the block pin at SS, and no earlier than 139.1 ps
+688.6 ps of the edge at the block pin at SS, and no earlier than 127.3 ps
 before that edge. An analyzer that captures on the next rising edge of fwd_clk_ana has
-798.2 ps of setup room at SS, but at TT and FF the transmit data changes
-before the fwd_clk_ana edge at the pin (by up to 58.1 ps at FF, on
-``tx_data[499]``). Its data wire must then be longer than its clock path by
-at least 58.1 ps plus its own hold time at FF.
+739.2 ps of setup room at SS, but at TT and FF the transmit data changes
+before the fwd_clk_ana edge at the pin (by up to 54.8 ps at FF, on
+``tx_data[122]``). Its data wire must then be longer than its clock path by
+at least 54.8 ps plus its own hold time at FF.
 
 The windows are the routed design's and will move with each release. The
 contract stays the specification's budgets (Dinajpur-FXI interface, Port
@@ -523,11 +523,11 @@ What the top must not assume
 - That a model or a boundary SDC of one corner serves another. Each is
   written and checked in a session of its own corner.
 - That the forwarded clocks are aligned with the core clock or with each
-  other. fwd_clk_ana is 15.7 ps to 91.4 ps after the core register mean and
-  fwd_clk_pcs 67.9 ps to 129.7 ps, and fwd_clk_pcs lags fwd_clk_ana by
-  38.3 ps to 52.3 ps.
+  other. fwd_clk_ana is 10.8 ps to 88.1 ps after the core register mean and
+  fwd_clk_pcs 61.2 ps to 125.0 ps, and fwd_clk_pcs lags fwd_clk_ana by
+  36.9 ps to 50.3 ps.
 - That ``tx_*`` change after the fwd_clk_ana edge. At TT and FF they change
-  up to 18.3 ps and 58.1 ps before it (``tx_data[499]``).
+  up to 13.7 ps and 54.8 ps before it (``tx_data[201]`` and ``tx_data[122]``).
 - That the windows are a budget. They show the margin of this routed
   database, which a later release may use. The budgets are the
   specification's.
