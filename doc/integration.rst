@@ -193,7 +193,7 @@ design the block to take 1.5% from its bumps to its cells, which would leave
 
 Sign-off's ``ir`` check feeds the grid at the bump points above, with the
 activity of the gate-level workload. The figures below come from the release
-run of commit d2df302 (release 1.5, sign-off on its routed database).
+run of commit a60eb00 (release 1.6, sign-off at 76f7d05 on its routed database).
 Release 1.3 read 1.80% on VDD and 1.52% on VSS, before the memory
 clock gates took 45 mW off the workload.
 
@@ -205,7 +205,7 @@ clock gates took 45 mW off the workload.
      - drop (mV)
      - worst point (um)
    * - ``VDD``
-     - 0.74
+     - 0.73
      - 5.14
      - ``u_member2/u_delay_line/g_regfile[2].u_regfile/u_macro`` (71.4, 99.0)
    * - ``VSS``

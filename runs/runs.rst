@@ -186,3 +186,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 60,211 (sign-off's placed cells, 1,920 spares)
      - 8,718
+   * - :doc:`release_1_6` (release)
+     - a60eb00, sign-off at 76f7d05
+     - flow of a60eb00 to the GDS; views, sign-off with ``--record`` (SIGNOFF PASS, 28 passed) and ``make check-final`` (passed) at 76f7d05 on the same database
+     - +83.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 60,854 (sign-off's placed cells, 1,920 spares)
+     - 8,794
