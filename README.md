@@ -4,37 +4,37 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off at release 1.5 (commit 86272bf; flow inputs of d2df302).** Release 1.5 puts spare cells into the base layers, gives the ECO stage a metal-only mode with its own sign-off configuration, checks the 32 gated memory clocks in the bench's own RTL build, and mends the corruption engine's CRC rule: a frame that a rule changed now leaves with a CRC over its sent blocks 0 to 2 also when its block 0 or 1 passed as an unexpected block, such as the first tagged frame after a core reset and the frame after a missed frame (7ed0032). The bench checks this with an analyzer CRC check of its own (53fc3b7). The release was laid out anew, with no ECO. `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of d2df302 gave SIGNOFF PASS (29 passed, the record compared) and `make check-final` passed. At the release commit 86272bf, which renews the record and adds the bench's analyzer CRC check and documents to the same flow inputs, `make signoff` with the flow up to date gave SIGNOFF PASS (29 passed, the renewed record compared, gatesim 24 of 24 with the analyzer CRC check); its `make check-final` and the `signoff run --release` beside it had not ended at this commit. runs/release_1_5.rst has the record and the before-and-after table against release 1.4 (2e7808d), which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in fresh clones of 04fa8a6 (1,339 s) and de43533 (1,448 s).
+**Status: signed off at release 1.6 (commit b2a50d6; flow inputs of a60eb00).** Release 1.6 mends the framer's handling of a SPACING write under frame lock (a60eb00). The write now waits for the next block 0 position, so blocks 0 to 2 of a frame are tagged together or not at all, and a frame that a rule changed no longer leaves with its received CRC when the core takes a SPACING write between its block 0 and block 2. The bench writes SPACING in traffic at the end of its `lock` run, and `make check-spacing-negative` (in CI) shows that its analyzer CRC check rejects the earlier rule (da19965, 76f7d05). The release was laid out anew, with no ECO: `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of a60eb00 ran the flow, and in the same checkout, updated to 76f7d05 (bench and documents only, the flow up to date), the views, `signoff run --record` and `make check-final` gave SIGNOFF PASS (28 passed, the record renewed) and passed every own check. The release commit b2a50d6 adds the renewed record, the excerpts, the layout picture and the documents, and changes no flow or bench input. `signoff run --release` at b2a50d6, which compares the renewed record, had not ended when this README was written, so it is not shown. runs/release_1_6.rst has the record and the before-and-after table against release 1.5 (86272bf), which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in a fresh clone of 76f7d05 (1,594 s).
 
 ## Targets against results
 
-Figures from the release run of d2df302 (release 1.5), the signed-off release, unless noted: sign-off's run and `make check-final` on its routed database. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts; runs/release_1_5.rst compares them with release 1.4.
+Figures from the release run of a60eb00 (release 1.6), the signed-off release, unless noted: sign-off's run at 76f7d05 and `make check-final` on its routed database. SS, TT and FF are the sign-off corners, timed one at a time with extracted parasitics. runs/excerpts holds the run's timing, power and drop excerpts; runs/release_1_6.rst compares them with release 1.5.
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +48.8 ps SS, +270.9 ps TT, +315.5 ps FF | `signoff run`, slack |
-| hold in func | 8 ps uncertainty, every corner | +21.5 ps SS, +15.0 ps TT, +5.9 ps FF | `signoff run`, slack |
-| shift mode | test_clk 10 ns | setup +876.5 ps SS; hold +21.5 ps SS, +15.0 ps TT, +2.9 ps FF | `signoff run`, slack |
-| clock-pin slew | 60 ps at TT (sign-off's bar) | 36.5 ps | `signoff run`, clocks |
-| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF (worst +26.4 ps at FF, management to core tree) | `make check-final`, routed SPEF |
-| insertion delay, skew | 350 ps, 80 ps (build for 330 and 60 at SS) | 259.4 ps, 39.5 ps at SS; 175.8 ps, 35.3 ps at FF; the 32 memory clock pins 10.3 ps (SS) and 12.3 ps (FF) before the registers' mean | `make check-final`, routed SPEF |
-| SLVT share | at most 25% | 18.6% of standard cells | `make check-final` |
+| core clock | 941 ps at SS 0.63 V 100 C, 5% OCV | func setup slack +83.9 ps SS, +271.2 ps TT, +315.5 ps FF | `signoff run`, slack |
+| hold in func | 8 ps uncertainty, every corner | +27.5 ps SS, +13.5 ps TT, +5.0 ps FF | `signoff run`, slack |
+| shift mode | test_clk 10 ns | setup +882.5 ps SS; hold +27.5 ps SS, +13.5 ps TT, +4.0 ps FF | `signoff run`, slack |
+| clock-pin slew | 60 ps at TT (sign-off's bar) | 52.9 ps (member 1's register request clock, see runs/release_1_6.rst) | `signoff run`, clocks |
+| scan capture hold (DR-21) | no miss at SS or FF | pass at SS and FF (worst +21.7 ps at FF, management to core tree) | `make check-final`, routed SPEF |
+| insertion delay, skew | 350 ps, 80 ps (build for 330 and 60 at SS) | 279.0 ps, 51.4 ps at SS; 185.0 ps, 42.1 ps at FF; the 32 memory clock pins 7.0 ps (SS) and 10.5 ps (FF) before the registers' mean | `make check-final`, routed SPEF |
+| SLVT share | at most 25% | 19.1% of standard cells | `make check-final` |
 | latency at zero delay | at most 10 cycles | 8 cycles | bench `workload` |
 | offered load | 73% of cycles | 73.5% | bench `workload` |
 | delivered | 100% | 100% | bench `workload` |
-| gate-level simulation | every run on both netlists | 24 of 24 (12 runs, synthesized and final netlist, four starts) | `signoff run`, gatesim |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | `signoff run`, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (survivor 101, equivalent as doc/verification.rst argues) | `signoff run`, mutants |
-| placed cells | about 50,000 | 60,211 placed (sign-off's count), 4,239 of them hold buffers and 1,920 spare cells | `signoff run`, placement |
+| gate-level simulation | every run on both netlists | 24 of 24 (12 runs, synthesized and final netlist, four starts), the SPACING writes in traffic of `lock` included | `signoff run`, gatesim |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.3% of branches | `signoff run`, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (survivors 101 and 111, equivalent as doc/verification.rst argues) | `signoff run`, mutants |
+| placed cells | about 50,000 | 60,854 placed (sign-off's count), 4,193 of them hold buffers and 1,920 spare cells | `signoff run`, placement |
 | outline | frozen at RTL freeze, die at most 23,982 um2 | core 120.69 x 193.05 um, die 23,982 um2 | `signoff run`, goals; outline report |
 | aspect ratio | 1.6 | 1.600 | `make check-final`, floorplan check |
-| utilization | 56% at placement | 57.0% on the placed database (CI of de43533); 59.5% on the final database | `make ci`, floorplan check; `signoff run`, placement |
+| utilization | 56% at placement | 57.3% on the placed database (CI of 76f7d05); 59.8% on the final database | `make ci`, floorplan check; `signoff run`, placement |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
 | DRC, LVS | clean | clean | `signoff run`, drc and lvs |
-| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 0.74%, VSS 1.07%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
+| static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 0.73%, VSS 1.07%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
 | spare cells | general groups on a grid within about 15 um of every site of the member bands, buffers within reach of the regfile pins and the register port pins, no flop, no SLVT | 131 groups, 1,920 cells, 169.3 um2 (1.9% of the cell area), every band point within 14.2 um of a general group, at least 17 free buffers within 20 um of every regfile input pin and 134 of the register port pins | `make ci`, floorplan check |
 | metal-only ECO | buffering only, every added cell on a spare, frozen base layers, pins and outline, SIGNOFF PASS of the ECO configuration | mode, configuration and `make eco-metal` in place; tried only on a scratch copy of release 1.4 with scratch spares (64 buffers for a 10 ps hold request, all mapped within 19.1 um, routing left out). The trial on the release database has not run, so the ECO configuration has no SIGNOFF PASS | runs/release_1_5.rst |
-| workload power | at most 115 mW at TT (the project's goal since release 1.4, not a specification limit) | 100.8 mW at TT; 100.7 mW in release 1.4, 146.0 mW in release 1.3 | `signoff run`, power and goals |
+| workload power | at most 115 mW at TT (the project's goal since release 1.4, not a specification limit) | 100.8 mW at TT; 100.8 mW in release 1.5, 146.0 mW in release 1.3 | `signoff run`, power and goals |
 
 Memory and PLL paths rest on typical-only memory views and the project's PLL abstract, and the macros' power is their Liberty power plus the specification's per-macro figures, so timing through them, power and drop are estimates.
 
@@ -52,7 +52,7 @@ The project needs these installed tools: `signoff` (the sign-off command: only i
 make ci
 ```
 
-It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case, and the memory clock check (`make check-memory-clocks`, the bench's own RTL build with a check on each of the 32 gated memory clocks) with its bad-input case (a read gate held open must fail it). The flow side runs the flow through global placement, spare cells included, on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check with its spare-cell checks and their bad-input cases, the bad-input case of the CTS stage (a memory clock pin without its gate must stop it), and the power source check and its bad-input case. `.ci/run` calls it.
+It runs two sides at once, each into its own log under `build/ci/`, which is printed when that side ends, and fails if either side fails. The function side runs `signoff run signoff/dinajpur_fxi.toml --only lock,design,bench,coverage,mutants` on `THREADS` threads, then the four-state simulation with its bad-input case, and the memory clock check (`make check-memory-clocks`, the bench's own RTL build with a check on each of the 32 gated memory clocks) with its bad-input case (a read gate held open must fail it), and the analyzer CRC check's two bad-input cases (`make check-crc-negative` and `make check-spacing-negative`, each of which must see the analyzer reject an earlier rule of the RTL). The flow side runs the flow through global placement, spare cells included, on `FLOW_THREADS` threads, and then, beside `signoff run --early` on the placed database, the constraint, placement and supply checks, the floorplan check with its spare-cell checks and their bad-input cases, the bad-input case of the CTS stage (a memory clock pin without its gate must stop it), and the power source check and its bad-input case. `.ci/run` calls it.
 
 ## Sign-off
 
@@ -60,7 +60,7 @@ It runs two sides at once, each into its own log under `build/ci/`, which is pri
 make signoff
 ```
 
-From a clean checkout it runs the flow to the GDS (synthesis, floorplan, spare cells, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), that of 48e0631 (release 1.4) took 3 h 44 min, 140 minutes of them in detailed routing (22.7 GB), and that of d2df302 (release 1.5) took 4 h 33 min, 145 minutes of them in detailed routing (23.0 GB).
+From a clean checkout it runs the flow to the GDS (synthesis, floorplan, spare cells, placement with scan stitching, the designed clock tree, the scan capture hold stage, global and detailed routing with antenna repair, fill, the ECO stage and the final stage), checks the power sources, builds the hand-off views into `build/views/` (GDS, abstract LEF, scan-inserted netlist, SPEF, func and shift SDC, one Liberty model for each of SS, TT and FF from a session of its own, a boundary SDC per corner for the core interface, and the PLL abstract), runs `signoff run signoff/dinajpur_fxi.toml` with every group in both modes at every corner, and the project's own checks on the routed design (`make check-final`: floorplan and PLL ring, insertion delay, skew and Vt mix with the routed SPEF, scan capture hold, scan shift simulation of the final netlist, four-state simulation, and the bad-input cases of the floorplan, ring, layer and capture checks). On 8 threads the candidate run of 6a8b58f took 2 h 10 min, 67 minutes of them in detailed routing (22.2 GB); the release run of a301ffa took 3 h 20 min on a slower machine, 116 minutes of them in detailed routing (22.6 GB), that of 5410f34 took 3 h 41 min, 125 minutes of them in detailed routing (22.2 GB), that of 48e0631 (release 1.4) took 3 h 44 min, 140 minutes of them in detailed routing (22.7 GB), that of d2df302 (release 1.5) took 4 h 33 min, 145 minutes of them in detailed routing (23.0 GB), and the flow of a60eb00 (release 1.6) took 3 h 37 min to the GDS, 159 minutes of them in detailed routing (23.1 GB), with the views, sign-off and `make check-final` after it taking about 1 h 15 min.
 
 The block is flat, so the check of flat timing across a hierarchy does not apply to it.
 
@@ -85,11 +85,13 @@ There is no `signoff/pending`: nothing that sign-off judges is open. These remai
 - The metal-only ECO has not been tried on the release database, so its configuration (`signoff/dinajpur_fxi_eco.toml`) has never given SIGNOFF PASS. Its trial (`make eco-metal`) needs a full detailed route of about two hours on top of the release run.
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database of release 1.2), since every signal net is routed again. Routing only the changed nets stopped with DRT-1231 in three trials. A fourth look found no new diagnosis: a route with `-no_pin_access` on release 1.4's database, whose stored access points equal a fresh pin access, still walked the whole die at 20.8 GB and was stopped in its first pass, so no changed-nets route is claimed.
 - The metal-only ECO stage times the flow's SDC, which is the functional mode, so a trial's hold request lifts func only. Its configuration asks 8 ps of hold at FF in func and no worse than the base release's figure in shift. On the candidate run's routed database, 190 endpoints were below 10 ps of hold at FF in shift, 179 of them receive registers (100 in member 3), against 38 to 44 free spare buffers within 20 um of each member's receive pins. The spare plan sizes the regfile pins and the register port, not the receive pins (runs/release_1_5.rst).
+- The clock-pin slew at TT rose to 52.9 ps (60 ps allowed) from 36.5 ps in release 1.5. The worst pins are the 19 registers of member 1's register request clock, whose leaf buffer (a BUFx12) stands about 35 um from them, and skew at SS rose to 51.4 ps with them. The build target of 60 ps of skew still holds.
 - A long-wire slew repair cannot be made metal-only: the strongest spare buffer is a BUFx4f, and a repair of the `test_mode` wire on the candidate's database wanted a BUFx16f (runs/release_1_5.rst).
-- Setup at SS is +48.8 ps, against +153.8 ps in release 1.4. The worst paths run from the core reset register through its buffered fanout into the enables of member 3's rule word clock gates, and they depend on how placement buffers that fanout.
-- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 18.3 ps at TT and 58.1 ps at FF at `tx_data[499]` in the boundary check of the release run of d2df302 (13.5 ps and 54.8 ps at `tx_data[213]` in release 1.4), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
+- Setup at SS is +83.9 ps, against +48.8 ps in release 1.5 and +153.8 ps in release 1.4. The worst paths run from the core reset register through its buffered fanout into the enables of clock gates (now a PHY map byte gate of member 0's framer), and they depend on how placement buffers that fanout.
+- Transmit data against `fwd_clk_ana` at the pins changes before the clock edge at TT and FF, by up to 13.7 ps at TT and 54.8 ps at FF (`tx_data[201]` and `tx_data[122]`) in the boundary check of the release run of a60eb00 (18.3 ps and 58.1 ps in release 1.5), because `CLK_FWD` keeps its offset to `CLK_CORE` while the core tree speeds up. The boundary constraints in `build/views/` give the windows, and doc/integration.rst says what the neighbour needs.
 - A fault that clears the bridge's held request words at a management reset passes every run, and no stimulus at the ports can tell it from the design (doc/verification.rst, Known misses).
 - A memory clock gate whose enable is held open changes nothing at the ports. The project's memory clock check catches it in its own RTL build (`make check-memory-clocks`, in CI), but sign-off's bench may not reach inside the design, so sign-off's bench and its gate-level runs still cannot (doc/verification.rst, Memory clock check).
-- The analyzer CRC check leaves out the frames of a member whose stream carries a corrupted CRC or that has a bad-CRC rule enabled, and the frames in flight at a core reset, SPACING write or DELAY drop. The model still checks those bit by bit (doc/verification.rst, Not checked).
-- Mutant 101 of the mutants check survives. It is equivalent, as doc/verification.rst (Mutants) argues from the RTL, but sign-off's proof cannot decide it.
+- The analyzer CRC check leaves out the frames of a member whose stream carries a corrupted CRC or that has a bad-CRC rule enabled, and the frames in flight at a core reset or DELAY drop. The model still checks those bit by bit (doc/verification.rst, Not checked).
+- The bench writes SPACING in traffic only at full rate under frame lock, in the last part of `lock`, and it reckons the core's take of those writes from DELAY steps of the same member, since nothing at the ports shows it (doc/verification.rst, SPACING writes in traffic).
+- Mutants 101 and 111 of the mutants check survive. Both are equivalent, as doc/verification.rst (Mutants) argues from the RTL, but sign-off's proof cannot decide them. The one-off proof of 111 with abc pdr is not kept in the repository.
 - The flow's SDC asks the register port's outputs for a fixed 95 ps of extra hold, the gap between the management and core trees in shift measured on f82de2e. A tree that grows that gap would need the figure renewed; sign-off's shift timing would show it.
