@@ -101,6 +101,16 @@ The views' boundary check put every window in place. Transmit data changes up to
 
 The clock-pin slew at TT, 52.9 ps against 60 ps allowed, is the one figure that moved much. It sits on the 19 registers of member 1's register request clock. Their leaf buffer, a BUFx12 at (66, 121) um, stands about 35 um from the registers at (77 to 82, 135 to 140) um and drives 7.6 fF of wire. We did not look further into why the tree builder left the buffer there, and the figure stays listed in the README.
 
+Release commit b2a50d6
+----------------------
+
+b2a50d6 adds the renewed record, the excerpts, the picture and the documents to 76f7d05 and changes no flow or bench input. ``signoff run --release -j 8`` ran there on the same database and compared the renewed record:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS dinajpur_fxi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 
@@ -171,6 +181,5 @@ The layout picture and the sign-off excerpts committed with this record come fro
 Not run
 -------
 
-- ``signoff run --release`` at the release commit, and a sign-off run that compares the renewed record. The run at 76f7d05 wrote the record.
 - The a60eb00 run's own views, sign-off and ``make check-final``, which were stopped in favour of the same steps at 76f7d05 on the same database.
 - The metal-only ECO trial on the release database, as in release 1.5. No ECO was used for this change, since the change adds registers and the layout run was affordable.

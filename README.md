@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off at release 1.6 (commit b2a50d6; flow inputs of a60eb00).** Release 1.6 mends the framer's handling of a SPACING write under frame lock (a60eb00). The write now waits for the next block 0 position, so blocks 0 to 2 of a frame are tagged together or not at all, and a frame that a rule changed no longer leaves with its received CRC when the core takes a SPACING write between its block 0 and block 2. The bench writes SPACING in traffic at the end of its `lock` run, and `make check-spacing-negative` (in CI) shows that its analyzer CRC check rejects the earlier rule (da19965, 76f7d05). The release was laid out anew, with no ECO: `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of a60eb00 ran the flow, and in the same checkout, updated to 76f7d05 (bench and documents only, the flow up to date), the views, `signoff run --record` and `make check-final` gave SIGNOFF PASS (28 passed, the record renewed) and passed every own check. The release commit b2a50d6 adds the renewed record, the excerpts, the layout picture and the documents, and changes no flow or bench input. `signoff run --release` at b2a50d6, which compares the renewed record, had not ended when this README was written, so it is not shown. runs/release_1_6.rst has the record and the before-and-after table against release 1.5 (86272bf), which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in a fresh clone of 76f7d05 (1,594 s).
+**Status: signed off at release 1.6 (commit b2a50d6; flow inputs of a60eb00).** Release 1.6 mends the framer's handling of a SPACING write under frame lock (a60eb00). The write now waits for the next block 0 position, so blocks 0 to 2 of a frame are tagged together or not at all, and a frame that a rule changed no longer leaves with its received CRC when the core takes a SPACING write between its block 0 and block 2. The bench writes SPACING in traffic at the end of its `lock` run, and `make check-spacing-negative` (in CI) shows that its analyzer CRC check rejects the earlier rule (da19965, 76f7d05). The release was laid out anew, with no ECO: `make signoff THREADS=8 FLOW_THREADS=8` in a clean checkout of a60eb00 ran the flow, and in the same checkout, updated to 76f7d05 (bench and documents only, the flow up to date), the views, `signoff run --record` and `make check-final` gave SIGNOFF PASS (28 passed, the record renewed) and passed every own check. The release commit b2a50d6 adds the renewed record, the excerpts, the layout picture and the documents, and changes no flow or bench input. `signoff run --release` at b2a50d6, on the same database, gave SIGNOFF PASS with 29 passed and the renewed record compared (19 of 19) in 1,841 s. runs/release_1_6.rst has the record and the before-and-after table against release 1.5 (86272bf), which stays buildable from its commit. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in a fresh clone of 76f7d05 (1,594 s).
 
 ## Targets against results
 
