@@ -110,19 +110,16 @@ puts [format "core clock mux at (%.3f, %.3f), die centre (%.3f, %.3f)" \
 
 # TRUNK
 # CLK_CORE drives the mux alone at double spacing on every clock layer, since
-# the router picks the layers for the drops to the pins. Only M6 and M7, which
-# carry the run to the centre, take double width: a wide wire on M5 left
-# Rect_Only markers on the trunk that the router could not clear.
+# the router picks the layers for the drops to the pins. The width stays the
+# layer's minimum: on M4 to M7 the kit's width table (LEF58_WIDTHTABLE) allows
+# only the minimum and widths of five or more times it, and the kit's deck
+# forbids a width of an even multiple of the minimum (rules M4.W.3 to M7.W.3).
 set trunk [clock_net_of u_pll/CLK_CORE]
 set trunk_widths {}
 set trunk_spacings {}
 foreach layer_name $::env(FXI_TRUNK_LAYERS) {
   set layer [$tech findLayer $layer_name]
-  set width_factor 1.0
-  if { $layer_name in $::env(FXI_TRUNK_WIDE_LAYERS) } {
-    set width_factor 2.0
-  }
-  lappend trunk_widths $layer_name [expr { $width_factor * [$layer getWidth] / $dbu }]
+  lappend trunk_widths $layer_name [expr { double([$layer getWidth]) / $dbu }]
   lappend trunk_spacings $layer_name [expr { 2.0 * [$layer getSpacing] / $dbu }]
 }
 create_ndr -name FXI_TRUNK -width $trunk_widths -spacing $trunk_spacings

@@ -7,7 +7,6 @@ export CTS_BUF_LIST         = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP
 export FXI_CTS_ROOT_BUF     = BUFx12_ASAP7_75t_SL
 export FXI_CLOCK_WIRE_LAYER = M5
 export FXI_TRUNK_LAYERS     = M4 M5 M6 M7
-export FXI_TRUNK_WIDE_LAYERS = M6 M7
 
 # Clustering
 export CTS_CLUSTER_SIZE          = 20
