@@ -7,7 +7,7 @@ Structure
 ---------
 
 - Mux. ``u_core_clk_mux/u_cell`` (AO22x2, SLVT) is placed on the free site nearest the die centre, fixed. The centre falls in the channel between two regfiles of member 2, so the mux sits 2.8 um east of it, at (64.26, 97.47) um on the present outline.
-- Trunk. The net from CLK_CORE to the mux carries a non-default rule of double spacing on M4 to M7 and double width on M6 and M7 (``FXI_TRUNK_WIDE_LAYERS``), which carry the run to the centre. The drops to the pins on M4 and M5 keep the normal width, because a double-width wire on M5 left Rect_Only markers on the trunk that the router could not clear. The trunk is about 92 um long (Manhattan) and has no buffer, because the PLL output drives up to 120 fF and the trunk with the mux input loads it with about 16 fF.
+- Trunk. The net from CLK_CORE to the mux carries a non-default rule of double spacing and the minimum width on M4 to M7. The kit's width table (LEF58_WIDTHTABLE in its technology LEF) allows on these layers only the minimum width and 5, 9, 13 ... times it, and the kit's KLayout deck forbids an even multiple of the minimum (M4.W.3 to M7.W.3), so the next wider trunk would be five times the minimum. The floorplan check (``scripts/check_floorplan.tcl``) measures every drawn wire, patch and strap on M2 to M7 against the width table, and ``make check-width-negative`` (in ``make check-final``) must see it reject the routed database with the trunk rule set to twice the minimum width on M6 and M7. The trunk is about 92 um long (Manhattan) and has no buffer, because the PLL output drives up to 120 fF and the trunk with the mux input loads it with about 16 fF.
 - Register tree. The ungated registers hang on an H-tree from the tree builder with SLVT buffers (BUFx4, BUFx8, BUFx12f, root BUFx12), clusters of at most 20 registers within 30 um, and the wire estimated with the M5 clock RC.
 - Memories. From release 1.4 each of the 32 memory clock pins is behind a clock gate of its own (Dinajpur-FXI specification, Clocking, Memory clock gates). The gate stands 3 um from its pin, outside the macro, is a sink of the gate tree like the register gates, and drives the pin through one BUFx12f halfway between them, because a memory clock pin loads 25 fF. The CTS stage stops if a memory clock pin is left on the core clock net without a gate, since the tree builder would then give it a macro tree of its own. Up to release 1.3 the memory clock pins were held off the net while the tree was built, and each memory then got one BUFx12f hung on the same net as the nearest leaf buffer of the register tree.
 - Gate tree. The clock gates are the sinks of a second H-tree from the tree builder, in clusters of four within 30 um. Each gate is first moved to the centre of its registers, so that its branch starts there.
@@ -180,5 +180,4 @@ Open points
 -----------
 
 - On the routed design of the first full pass the check read the extracted SPEF: 246.5 ps of insertion and 36.5 ps of skew at SS, 162.8 ps and 24.4 ps at FF. Sign-off's clock checks (port registers near the mean arrival, clock-pin slew at typical, 36.4 ps worst) pass. Memory arrivals rest on typical-only views and stay estimates.
-- The trunk rule with double width on M6 and M7 only has been through global routing (a trial on the RTL of commit 34365cf, without overflow), not yet through detailed routing. The routed design of the first full pass still carries the older rule and its three Rect_Only markers on M5.
 - The scan capture hold across the management and core trees has its own repair stage and check (``flow/capture_hold.tcl``, ``scripts/check_capture_hold.tcl``); see the test notes.

@@ -176,13 +176,13 @@ Final checks
 
 ``make check-final`` (``flow/checks.mk``) runs the project's checks on the routed database one after another, and fails if any of them failed:
 
-- ``scripts/check_floorplan.tcl`` on ``6_final.odb``;
+- ``scripts/check_floorplan.tcl`` on ``6_final.odb``, which among its parts measures every drawn wire segment, router patch and strap on M2 to M7 against the width table of the kit's technology LEF;
 - ``scripts/check_clock.tcl`` at SS and FF with ``6_final.spef``;
 - ``scripts/check_capture_hold.tcl`` at SS and FF with ``6_final.spef``;
 - ``scripts/scan_shift_sim.py`` on the netlist that it writes from ``6_final.odb``, with the chain order of ``4_scan_chains.tsv`` (``SCAN_CHAINS``);
 - ``scripts/xcheck_sim.sh``.
 
-The openroad checks log to the flow's log folder under the database name (for example ``6_final_check_capture_slow.log``), and the two simulations to ``build/checks``. ``CHECK_ODB`` and ``CHECK_SPEF`` select another database, and an empty ``CHECK_SPEF`` estimates parasitics from placement. The openroad sessions take ``CHECK_THREADS`` threads (4).
+It also runs the bad-input cases that the checks must reject: the PLL ring crossed by a foreign wire (``check-ring-negative``), a signal wire on M8 (``check-layer-negative``), the clock trunk's rule set to twice the minimum width on M6 and M7, the width that the kit's deck forbids (``check-width-negative``, ``tests/cases/floorplan/make_wide_trunk.tcl``), and a late capture clock (``check-capture-negative``). The openroad checks log to the flow's log folder under the database name (for example ``6_final_check_capture_slow.log``), and the two simulations to ``build/checks``. ``CHECK_ODB`` and ``CHECK_SPEF`` select another database, and an empty ``CHECK_SPEF`` estimates parasitics from placement. The openroad sessions take ``CHECK_THREADS`` threads (4).
 
 Results
 -------

@@ -12,7 +12,7 @@ SCAN_CHAINS   ?= $(FLOW_REPORTS)/4_scan_chains.tsv
 CHECK_RUN = timeout 1800 $(ORFS) NUM_CORES=$(CHECK_THREADS) run
 
 .PHONY: check-final check-final-floorplan check-final-clock check-final-capture check-final-scan \
-  check-final-xcheck check-capture check-capture-negative check-ring-negative check-layer-negative
+  check-final-xcheck check-capture check-capture-negative check-ring-negative check-layer-negative check-width-negative
 
 # Every check runs, one at a time, and so does every bad input that a check
 # must reject. The target fails at the end if any of them did.
@@ -22,7 +22,7 @@ check-final:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile.inc -j1 --keep-going \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF="$(CHECK_SPEF)" CHECK_WORK=$(CHECK_WORK) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  check-final-floorplan check-final-clock check-final-capture check-final-scan check-final-xcheck \
-	  check-ring-negative check-layer-negative check-capture-negative
+	  check-ring-negative check-layer-negative check-width-negative check-capture-negative
 	@echo "check-final: every check passed on $(CHECK_ODB) and rejected its bad input"
 
 check-final-floorplan:
@@ -98,6 +98,21 @@ check-layer-negative:
 	grep -q "^ *test_mode M8 (" $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
 	grep -q "^ *test_mode M8 patch " $(FLOW_LOGS)/$(CHECK_STEM)_check_high_wire.log
 	@echo "check-layer-negative: the floorplan check rejected the signal wire on M8"
+
+# The floorplan check must reject a database whose clock trunk is drawn twice
+# the minimum width on M6 and M7.
+WIDTH_BAD_ODB = $(CHECK_WORK)/$(CHECK_STEM)_wide_trunk.odb
+
+check-width-negative:
+	@mkdir -p $(CHECK_WORK)
+	$(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/tests/cases/floorplan/make_wide_trunk.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_wide_trunk \
+	  GOOD_ODB=$(CHECK_ODB) BAD_ODB=$(WIDTH_BAD_ODB)
+	! $(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_check_wide_trunk \
+	  CHECK_ODB=$(WIDTH_BAD_ODB) CHECK_AFTER_PLACEMENT=1
+	grep -Eq "^FAIL: [0-9]+ wire shapes of 1 net with a width outside the kit's width table \((M6 [0-9]+|M7 [0-9]+|M6 [0-9]+, M7 [0-9]+)\)$$" \
+	  $(FLOW_LOGS)/$(CHECK_STEM)_check_wide_trunk.log
+	grep -Eq "^ +[^ ]+ M[67] segment width 0\.064 um" $(FLOW_LOGS)/$(CHECK_STEM)_check_wide_trunk.log
+	@echo "check-width-negative: the floorplan check rejected the trunk drawn twice the minimum width"
 
 # Setup at SS into the corruption engine's apply, CRC and transmit registers,
 # a report for the release record rather than a check.

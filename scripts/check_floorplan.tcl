@@ -139,8 +139,8 @@ if { [llength $straps] > 0 } {
 # The wire's own box and shape calls cannot be read from this OpenROAD's Tcl,
 # so the wires are decoded. The path iterator gives segments and vias as
 # boxes but skips the router's patches, which a second pass reads from the
-# wire data. Each shape comes back as its layer or via, its routing level
-# and its box.
+# wire data. Each shape comes back as its layer or via, its routing level,
+# its box and its kind: segment, patch, strap or via.
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -155,7 +155,8 @@ proc net_shapes { net } {
       while { [$path_iterator getNextShape $path_shape] } {
         set shape [$path_shape cget -shape]
         lappend shapes [list {*}[shape_layer $shape getVia] \
-          [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+          [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
+          [expr { [$shape isVia] ? "via" : "segment" }]]
       }
     }
 
@@ -176,12 +177,13 @@ proc net_shapes { net } {
       set layer [$decoder getLayer]
       lappend shapes [list "[$layer getName] patch" [$layer getRoutingLevel] \
         [list [expr { $x + min($x1, $x2) }] [expr { $y + min($y1, $y2) }] \
-          [expr { $x + max($x1, $x2) }] [expr { $y + max($y1, $y2) }]]]
+          [expr { $x + max($x1, $x2) }] [expr { $y + max($y1, $y2) }]] patch]
     }
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      lappend shapes [list {*}[shape_layer $sbox getBlockVia] [box_of $sbox]]
+      lappend shapes [list {*}[shape_layer $sbox getBlockVia] [box_of $sbox] \
+        [expr { [$sbox isVia] ? "via" : "strap" }]]
     }
   }
   return $shapes
@@ -418,31 +420,93 @@ if { [llength $off_track] > 0 } {
   pass "macro pins on routing tracks"
 }
 
-# ROUTING LAYERS
+# ROUTING LAYERS AND WIRE WIDTHS
+# Signal wires stay on M1 to M7. Every wire segment, router patch and strap
+# box on a layer with a width table in the kit's technology LEF
+# (LEF58_WIDTHTABLE: on M2 to M7 the minimum width and 5, 9, 13 ... times it)
+# must have one of its widths across the layer's direction; the kit's deck
+# forbids even multiples of the minimum on M4 to M7 (M4.W.3 to M7.W.3). A
+# segment's width is its short side, which is its rule's width whatever its
+# direction; a patch or strap box is measured across the layer's direction.
+# This reads the drawn shapes one by one, not their merged outline.
 if { $::env(MAX_ROUTING_LAYER) != "M7" } {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), signals must stay on M1 to M7"
+}
+require_settings { TECH_LEF }
+require_files [list $::env(TECH_LEF)]
+set lef_file [open $::env(TECH_LEF)]
+set lef [read $lef_file]
+close $lef_file
+array set width_table {}
+set layer_name ""
+set layer_text ""
+foreach line [split $lef "\n"] {
+  if { [regexp {^\s*LAYER\s+(\S+)\s*$} $line - name] } {
+    set layer_name $name
+    set layer_text ""
+  } elseif { $layer_name != "" && [regexp {^\s*END\s+(\S+)\s*$} $line - name] && $name == $layer_name } {
+    if { [regexp {WIDTHTABLE\s+([0-9.\s]+?)\s*;} $layer_text - widths] } {
+      set width_table($layer_name) [lmap width $widths { expr { round($width * $dbu) } }]
+    }
+    set layer_name ""
+  } elseif { $layer_name != "" } {
+    append layer_text " " $line
+  }
+}
+foreach layer_name { M2 M3 M4 M5 M6 M7 } {
+  if { ![info exists width_table($layer_name)] } {
+    error "no width table for $layer_name in $::env(TECH_LEF)"
+  }
+}
+proc shape_width { layer_name box kind } {
+  lassign $box x0 y0 x1 y1
+  if { $kind == "segment" } {
+    return [expr { min($x1 - $x0, $y1 - $y0) }]
+  }
+  if { [[[ord::get_db_tech] findLayer $layer_name] getDirection] == "HORIZONTAL" } {
+    return [expr { $y1 - $y0 }]
+  }
+  return [expr { $x1 - $x0 }]
 }
 set top_level [[$tech findLayer M7] getRoutingLevel]
 set routed 0
 set high_nets 0
 set high_shapes {}
+set measured 0
+set bad_width_nets 0
+set bad_widths {}
+array set bad_on_layer {}
 foreach net [$block getNets] {
-  if { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
-    continue
-  }
-  if { [$net getWire] != "NULL" } {
+  set supply [expr { [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" }]
+  if { !$supply && [$net getWire] != "NULL" } {
     incr routed
   }
   set high {}
+  set bad {}
   foreach shape [net_shapes $net] {
-    lassign $shape layer level box
-    if { $level > $top_level } {
+    lassign $shape layer level box kind
+    if { !$supply && $level > $top_level } {
       lappend high "[$net getName] $layer [microns $box]"
+    }
+    set layer_name [lindex $layer 0]
+    if { $kind == "via" || ![info exists width_table($layer_name)] } {
+      continue
+    }
+    incr measured
+    set width [shape_width $layer_name $box $kind]
+    if { [lsearch -exact $width_table($layer_name) $width] < 0 } {
+      lappend bad [format "%s %s %s width %.3f um, %s" [$net getName] $layer_name $kind \
+        [expr { $width / double($dbu) }] [microns $box]]
+      incr bad_on_layer($layer_name)
     }
   }
   if { [llength $high] > 0 } {
     incr high_nets
     lappend high_shapes {*}$high
+  }
+  if { [llength $bad] > 0 } {
+    incr bad_width_nets
+    lappend bad_widths {*}$bad
   }
 }
 if { [llength $high_shapes] > 0 } {
@@ -452,6 +516,15 @@ if { [llength $high_shapes] > 0 } {
   pass "no signal wires yet, signal layers not checked"
 } else {
   pass "signal wiring of $routed routed nets on M1 to M7"
+}
+if { $measured == 0 } {
+  fail "no wire or strap shapes on M2 to M7 to measure"
+} elseif { [llength $bad_widths] > 0 } {
+  set nets [expr { $bad_width_nets == 1 ? "net" : "nets" }]
+  set counts [join [lmap layer_name [lsort [array names bad_on_layer]] { list $layer_name $bad_on_layer($layer_name) }] ", "]
+  fail_with_examples "[llength $bad_widths] wire shapes of $bad_width_nets $nets with a width outside the kit's width table ($counts)" $bad_widths
+} else {
+  pass "widths of $measured wire, patch and strap shapes on M2 to M7 in the kit's width tables"
 }
 
 # SCAN CHAINS
