@@ -140,7 +140,9 @@ if { [llength $straps] > 0 } {
 # so the wires are decoded. The path iterator gives segments and vias as
 # boxes but skips the router's patches, which a second pass reads from the
 # wire data. Each shape comes back as its layer or via, its routing level,
-# its box and its kind: segment, patch, strap or via.
+# its box and its kind: segment, patch, strap or via. A segment's kind also
+# names the way it runs from its path's previous point (horizontal, vertical,
+# or none for a segment of zero length).
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -152,11 +154,25 @@ proc net_shapes { net } {
   if { $wire != "NULL" } {
     $path_iterator begin $wire
     while { [$path_iterator getNextPath $path] } {
+      set from [$path cget -point]
+      set from_x [$from x]
+      set from_y [$from y]
       while { [$path_iterator getNextShape $path_shape] } {
         set shape [$path_shape cget -shape]
+        set to [$path_shape cget -point]
+        if { [$shape isVia] } {
+          set kind via
+        } elseif { [$to x] != $from_x } {
+          set kind "segment horizontal"
+        } elseif { [$to y] != $from_y } {
+          set kind "segment vertical"
+        } else {
+          set kind "segment none"
+        }
         lappend shapes [list {*}[shape_layer $shape getVia] \
-          [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \
-          [expr { [$shape isVia] ? "via" : "segment" }]]
+          [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $kind]
+        set from_x [$to x]
+        set from_y [$to y]
       }
     }
 
@@ -426,9 +442,12 @@ if { [llength $off_track] > 0 } {
 # (LEF58_WIDTHTABLE: on M2 to M7 the minimum width and 5, 9, 13 ... times it)
 # must have one of its widths across the layer's direction; the kit's deck
 # forbids even multiples of the minimum on M4 to M7 (M4.W.3 to M7.W.3). A
-# segment's width is its short side, which is its rule's width whatever its
-# direction; a patch or strap box is measured across the layer's direction.
-# This reads the drawn shapes one by one, not their merged outline.
+# segment's width is its box across the way it runs, since a segment can be
+# shorter than it is wide (the router draws stubs of a few nanometres with one
+# end unextended); a segment of zero length has its long side as its width,
+# its two end extensions being at most half its width each. A patch or strap
+# box is measured across the layer's direction. This reads the drawn shapes
+# one by one, not their merged outline.
 if { $::env(MAX_ROUTING_LAYER) != "M7" } {
   fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), signals must stay on M1 to M7"
 }
@@ -460,8 +479,10 @@ foreach layer_name { M2 M3 M4 M5 M6 M7 } {
 }
 proc shape_width { layer_name box kind } {
   lassign $box x0 y0 x1 y1
-  if { $kind == "segment" } {
-    return [expr { min($x1 - $x0, $y1 - $y0) }]
+  switch -- $kind {
+    "segment horizontal" { return [expr { $y1 - $y0 }] }
+    "segment vertical" { return [expr { $x1 - $x0 }] }
+    "segment none" { return [expr { max($x1 - $x0, $y1 - $y0) }] }
   }
   if { [[[ord::get_db_tech] findLayer $layer_name] getDirection] == "HORIZONTAL" } {
     return [expr { $y1 - $y0 }]
@@ -495,7 +516,7 @@ foreach net [$block getNets] {
     incr measured
     set width [shape_width $layer_name $box $kind]
     if { [lsearch -exact $width_table($layer_name) $width] < 0 } {
-      lappend bad [format "%s %s %s width %.3f um, %s" [$net getName] $layer_name $kind \
+      lappend bad [format "%s %s %s width %.3f um, %s" [$net getName] $layer_name [lindex $kind 0] \
         [expr { $width / double($dbu) }] [microns $box]]
       incr bad_on_layer($layer_name)
     }
