@@ -196,3 +196,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 60,854 (sign-off's placed cells, 1,920 spares)
      - 8,794
+   * - :doc:`trunk_width` (clock trunk at minimum width)
+     - flow of 3e0ddf0 (flow inputs of 6e6c4eb); checks at 3984385
+     - flow to the GDS; views, sign-off with ``--release`` (SIGNOFF FAIL: 28 passed, electrical failed on max slew at FF, 320.5 ps against 320 ps on 7 pins of one net) and ``make check-final`` (passed) on the same database
+     - +85.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 60,861 (sign-off's placed cells, 1,920 spares)
+     - 8,794
