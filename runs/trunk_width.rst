@@ -111,8 +111,33 @@ The kit's deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, as installed) ra
      - M1 to M9 and their vias
      - 2 (M6.W.3, on the added piece's ends)
      - as the first cut
+   * - the trunk and the PLL ring
+     - 60, 0 to 126, 102
+     - M1 to M9 and their vias
+     - 0
+     - 10 (M4.W.5), all within 35 nm of the cut's edge
+   * - the south-west of the die
+     - -1, -1 to 62, 67
+     - M1 to M9 and their vias
+     - 0
+     - 1 (V1.M2.EN.2), 8 nm from the cut's edge at x = 62 um, inside the box above, which has none
+   * - the west of the die
+     - -1, 65 to 62, 133
+     - M1 to M9 and their vias
+     - 0
+     - none
+   * - the north-west of the die
+     - -1, 131 to 62, 197
+     - M1 to M9 and their vias
+     - 0
+     - none
+   * - the north-east of the die
+     - 58, 100 to 124, 197
+     - M1 to M9 and their vias
+     - 0
+     - none
 
-A long wire of such a width passes the deck: a 5 um M6 wire 64 nm wide added at the same place drew no marker, since the rule looks only at pieces shorter than 641 nm. The width check rejects both. The markers at a cut's edge are pieces of wires and via pads whose other part lies outside the box. The remaining markers of the first two cuts are in rules that sign-off counts as a stock block's (M4.S.5, M5.S.5, V1.S.4 and the via rules Vn.Mn+1.AUX.2 under the supply straps, among others). The deck with every layer on the 66 by 102 um box, and on the whole die, was started beside sign-off. After more than an hour, the box's run was still in the M3 rules and the whole die's run in the device rules. Both were stopped, so neither has a result.
+The last five cuts cover the whole die's metal, overlapping by 2 um, so every point lies at least 1 um inside one of them. The cuts took 31 to 58 minutes each on one core. A long wire of such a width passes the deck: a 5 um M6 wire 64 nm wide added at the same place drew no marker, since the rule looks only at pieces shorter than 641 nm. The width check rejects both. The markers at a cut's edge are pieces of wires and via pads whose other part lies outside the box. The remaining markers of every cut are in rules that sign-off counts as a stock block's (M4.S.5, M5.S.5, V1.S.4 and the via rules Vn.Mn+1.AUX.2 under the supply straps, among others). The device layers (the cells' own shapes) were left out of these cuts. The deck with every layer ran on the 66 by 102 um box for 59 minutes and on the whole die for 62 minutes, and both runs were still in the device rules when they were stopped. Sign-off's windows are the only read of the device layers.
 
 Before and after
 ----------------
@@ -171,5 +196,5 @@ Not run
 -------
 
 - The ECO stage's repair and a new detailed route for the slew miss.
-- The kit's deck on the whole die, or on the whole 66 by 102 um box with every layer (started, and stopped without a result).
+- The kit's deck on the device layers outside sign-off's windows (started on the whole die and on the 66 by 102 um box, and stopped without a result).
 - ``signoff run --only drc --seed N``, which draws other windows.

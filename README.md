@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: not signed off.** The present layout fails sign-off on max slew at FF, by 0.5 ps on one net. Release 1.6 (commit b2a50d6, flow inputs of a60eb00) gave SIGNOFF PASS, but its GDS breaks the kit's rule M6.W.3 at (94.204, 36.304) um. The fault lies on the clock trunk, whose non-default rule drew M6 and M7 at twice the minimum width, a width that the kit's width table leaves out. Sign-off's drc reads 52 of the die's 260 windows, and that window was not among them. The trunk keeps the minimum width on M4 to M7, with double spacing (6e6c4eb). The floorplan check measures every drawn wire, patch and strap on M2 to M7 against the kit's width table and rejects a trunk drawn 64 nm wide (`make check-width-negative`, in `make check-final`; 3e0ddf0 and 3984385). The trunk width run laid the block out again from a clean checkout of 3e0ddf0 (runs/trunk_width.rst). In that run, the width check passed on all 575,671 shapes, and the kit's deck found no width marker in cuts of the GDS around the reported point and the trunk. `make check-final` passed. `signoff run --release` gave SIGNOFF FAIL: 28 groups passed, and electrical failed with 7 pins of `u_member3/u_corrupt/net6826` at up to 320.5 ps of slew at FF, against 320 ps. The fix for that net needs the ECO stage's repair and a new detailed route, which have not run (Open items). CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in a fresh clone of 3e0ddf0 (1,172 s).
+**Status: not signed off.** The present layout fails sign-off on max slew at FF, by 0.5 ps on one net. Release 1.6 (commit b2a50d6, flow inputs of a60eb00) gave SIGNOFF PASS, but its GDS breaks the kit's rule M6.W.3 at (94.204, 36.304) um. The fault lies on the clock trunk, whose non-default rule drew M6 and M7 at twice the minimum width, a width that the kit's width table leaves out. Sign-off's drc reads 52 of the die's 260 windows, and that window was not among them. The trunk keeps the minimum width on M4 to M7, with double spacing (6e6c4eb). The floorplan check measures every drawn wire, patch and strap on M2 to M7 against the kit's width table and rejects a trunk drawn 64 nm wide (`make check-width-negative`, in `make check-final`; 3e0ddf0 and 3984385). The trunk width run laid the block out again from a clean checkout of 3e0ddf0 (runs/trunk_width.rst). In that run, the width check passed on all 575,671 shapes, and the kit's deck, run on the whole die's metal and via layers in five cuts of the GDS, found no width marker. `make check-final` passed. `signoff run --release` gave SIGNOFF FAIL: 28 groups passed, and electrical failed with 7 pins of `u_member3/u_corrupt/net6826` at up to 320.5 ps of slew at FF, against 320 ps. The fix for that net needs the ECO stage's repair and a new detailed route, which have not run (Open items). CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in fresh clones of 3e0ddf0 (1,172 s) and 3984385 (1,309 s).
 
 ## Targets against results
 
@@ -31,7 +31,7 @@ Figures from the trunk width run unless noted: the flow of 3e0ddf0 (flow inputs 
 | aspect ratio | 1.6 | 1.600 | `make check-final`, floorplan check |
 | utilization | 56% at placement | 57.3% on the placed database (CI of 3e0ddf0) | `make ci`, floorplan check |
 | routing | no router marker | 0 markers, 0 opens, 0 shorts | `signoff run`, routing |
-| DRC, LVS | clean | sign-off's drc passed on the 52 of 260 windows that it reads (no rule beyond a stock block's); LVS clean. The kit's deck on cuts of the GDS around the trunk and the PLL ring found no width marker, and the floorplan check found every wire, patch and strap width on M2 to M7 in the kit's width table. No deck has read the whole die (Open items) | `signoff run`, drc and lvs; runs/trunk_width.rst; `make check-final`, floorplan check |
+| DRC, LVS | clean | sign-off's drc passed on the 52 of 260 windows that it reads (no rule beyond a stock block's); LVS clean. The kit's deck read every metal and via layer of the whole die in five flattened cuts and drew no width marker and no marker beyond a stock block's away from a cut's edge. The floorplan check found every wire, patch and strap width on M2 to M7 in the kit's width table. The device layers outside sign-off's windows were read by no deck (Open items) | `signoff run`, drc and lvs; runs/trunk_width.rst; `make check-final`, floorplan check |
 | static IR drop | 2% on VDD, VSS, VDDA, VSSA | VDD 0.73%, VSS 1.07%, VDDA 0.11%, VSSA 0.12%, fed at the bumps | `signoff run`, ir |
 | spare cells | general groups on a grid within about 15 um of every site of the member bands, buffers within reach of the regfile pins and the register port pins, no flop, no SLVT | 131 groups, 1,920 cells, 169.3 um2 (1.9% of the cell area), every band point within 14.2 um of a general group, at least 17 free buffers within 20 um of every regfile input pin and 134 of the register port pins | `make ci`, floorplan check |
 | metal-only ECO | buffering only, every added cell on a spare, frozen base layers, pins and outline, SIGNOFF PASS of the ECO configuration | mode, configuration and `make eco-metal` in place; tried only on a scratch copy of release 1.4 with scratch spares (64 buffers for a 10 ps hold request, all mapped within 19.1 um, routing left out). The trial on the release database has not run, so the ECO configuration has no SIGNOFF PASS | runs/release_1_5.rst |
@@ -85,7 +85,7 @@ Sign-off fails on the first item below. There is no `signoff/pending`: no locked
 
 - **Max slew at FF (miss).** Sign-off's electrical check fails in func and shift at FF. Seven loads of `u_member3/u_corrupt/net6826` see up to 320.5 ps of slew (`_2240_/A`), against the Liberty limit of 320 ps. The net is one BUFx10 driving 101 loads north of the PLL ring. The ECO stage already swapped that driver to SLVT, and the loads are RVT, the Vt with the least input load, so only a buffer that splits the net or a stronger driver of another footprint can fix it. Either needs the ECO stage's repair and a new detailed route (about 2 h 45 min on 8 threads), then sign-off. These have not run (runs/trunk_width.rst).
 - The ECO stage swaps a slew violator's driver to its SLVT twin and does not time the design again afterwards. A swap that leaves the net over the limit therefore goes to the final stage unrepaired, as here.
-- No deck has read the whole die's GDS. Sign-off's drc reads 52 of the 260 windows of 10 um. In the trunk width run, the kit's deck ran on cuts around the reported point (16 by 20 um, every metal layer) and around the trunk and the PLL ring (66 by 102 um, M4 to M8) and found no width marker. Its runs on the whole die and on the larger box with every layer did not finish within an hour and were stopped. The floorplan check measures every drawn wire, patch and strap width on M2 to M7 against the kit's width table. It reads the shapes one by one, not their merged outline, so an outline that only the merge gives a forbidden width would pass it. Other rules outside sign-off's windows are read by no check. The deck's own M4.W.3 to M7.W.3 rules look only at pieces shorter than 641 nm: a 5 um M6 wire 64 nm wide drew no marker in a cut, and the width check rejects it.
+- The device layers of the GDS (the cells' own shapes) outside sign-off's 52 windows of 10 um were read by no deck. In the trunk width run, the kit's deck read every metal and via layer of the die in five flattened cuts. It found no width marker and no marker of a rule beyond a stock block's, except at a cut's edge (runs/trunk_width.rst). Its runs with every layer, on the whole die and on a 66 by 102 um box, were still in the device rules after an hour and were stopped. The floorplan check measures every drawn wire, patch and strap width on M2 to M7 against the kit's width table. It reads the shapes one by one, not their merged outline, so an outline that only the merge gives a forbidden width would pass it. The cut reads are not part of `make signoff`. The deck's own M4.W.3 to M7.W.3 rules look only at pieces shorter than 641 nm: a 5 um M6 wire 64 nm wide drew no marker in a cut, and the width check rejects it.
 - The metal-only ECO has not been tried on the release database, so its configuration (`signoff/dinajpur_fxi_eco.toml`) has never given SIGNOFF PASS. Its trial (`make eco-metal`) needs a full detailed route of about two hours on top of the release run.
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database of release 1.2), since every signal net is routed again. Routing only the changed nets stopped with DRT-1231 in three trials. A fourth look found no new diagnosis: a route with `-no_pin_access` on release 1.4's database, whose stored access points equal a fresh pin access, still walked the whole die at 20.8 GB and was stopped in its first pass, so no changed-nets route is claimed.
 - The metal-only ECO stage times the flow's SDC, which is the functional mode, so a trial's hold request lifts func only. Its configuration asks 8 ps of hold at FF in func and no worse than the base release's figure in shift. On the candidate run's routed database, 190 endpoints were below 10 ps of hold at FF in shift, 179 of them receive registers (100 in member 3), against 38 to 44 free spare buffers within 20 um of each member's receive pins. The spare plan sizes the regfile pins and the register port, not the receive pins (runs/release_1_5.rst).
