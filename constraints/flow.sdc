@@ -9,6 +9,15 @@ source $::env(FXI_ROOT)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# FANOUT
+# Two routed nets of about 100 loads came out more than the repair's 20%
+# slew margin above their global route estimate: a 99-load net in member 1's
+# framer (351 ps at FF) and a 101-load net in member 3's corruption engine
+# (326.8 ps at FF with its RVT driver, trunk width run), against the 320 ps
+# limit. The repair therefore also splits every net of more than 32 loads,
+# which bounds the size of a net's wire.
+set_max_fanout 32 [current_design]
+
 # TEST MODE
 # test_mode is held the same way, so its port wire ran unbuffered from the
 # north edge to the clock mux selects in the south strip. With the spare

@@ -136,3 +136,7 @@ export PRE_FINAL_REPORT_TCL = $(FXI_FLOW_DIR)/final_rc.tcl
 # die in each of its first passes (about 25 minutes a pass on 4 threads).
 export FXI_ECO_SETUP_MARGIN = 0
 export FXI_ECO_HOLD_MARGIN  = 0
+# A net that stays over the slew limit after the Vt swaps is split by a
+# buffer of its driver's kind, or of this kind when a gate or a port drives
+# it.
+export FXI_ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_SL

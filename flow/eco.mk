@@ -62,7 +62,7 @@ $(ECO_RESULTS)/5_route.odb: $(FINAL_RESULTS)/6_final.gds
 	cp $(FINAL_RESULTS)/6_final.odb $@
 
 $(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/5_route.odb $(wildcard $(FLOW_DIR)/eco*.tcl)
-	rm -f $@ $(ECO_RESULTS)/5_4_eco_swaps.tcl $(ECO_RESULTS)/5_4_eco_repair.txt
+	rm -f $@ $(ECO_RESULTS)/5_4_eco_swaps.tcl $(ECO_RESULTS)/5_4_eco_repair.txt $(ECO_RESULTS)/5_4_eco_slew_nets.txt
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_DIR)/eco_check.tcl RUN_LOG_NAME_STEM=5_6_eco_check

@@ -79,6 +79,50 @@ dict for {name twin} $swaps {
 close $swap_file
 puts "[dict size $swaps] drivers to swap for slew"
 
+# SLEW AFTER THE SWAPS
+# A swap may leave its net over the limit, so the swaps are made in this
+# session's copy and the design is timed again on the same parasitics. Every
+# net with a pin still over the limit is listed for the repair, which splits
+# it with a buffer (flow/eco_repair.tcl, section SPLITS).
+set slew_nets_file $::env(RESULTS_DIR)/5_4_eco_slew_nets.txt
+file delete $slew_nets_file
+set left_over [dict create]
+if { [dict size $swaps] > 0 } {
+  dict for {name twin} $swaps {
+    set inst [$block findInst $name]
+    if { ![$inst swapMaster [[ord::get_db] findMaster $twin]] } {
+      error "swapMaster refused $name to $twin"
+    }
+  }
+  foreach corner { slow fast } {
+    read_spef -corner $corner $spef
+  }
+  with_output_to_variable slew_report { report_check_types -max_slew -violators }
+  foreach line [split $slew_report "\n"] {
+    if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set bterm [$block findBTerm $pin_name]
+    set inst [$block findInst [file dirname $pin_name]]
+    if { $bterm != "NULL" } {
+      set net [$bterm getNet]
+    } elseif { $inst != "NULL" } {
+      set net [[$inst findITerm [file tail $pin_name]] getNet]
+    } else {
+      error "cannot find the pin or port $pin_name"
+    }
+    dict lappend left_over [$net getName] $pin_name
+    puts "left over after the swaps: [string trim $line] on net [$net getName]"
+  }
+  set stream [open $slew_nets_file w]
+  dict for {net_name pins} $left_over {
+    puts $stream $net_name
+  }
+  close $stream
+  puts [format "after the swaps: %d pins of %d nets over the slew limit" \
+    [llength [concat {*}[dict values $left_over]]] [dict size $left_over]]
+}
+
 # DECISION
 # The slack already counts the SDC's uncertainty, so the margins are normally
 # zero and the stage then only swaps.
@@ -91,6 +135,9 @@ if { $hold < $::env(FXI_ECO_HOLD_MARGIN) } {
 }
 if { $unswapped > 0 } {
   lappend reasons "$unswapped slew violations have no swap"
+}
+if { [dict size $left_over] > 0 } {
+  lappend reasons "[dict size $left_over] nets are over the slew limit after the swaps"
 }
 set cap_violations [sta::max_capacitance_violation_count]
 if { $cap_violations > 0 } {

@@ -90,3 +90,61 @@ proc eco_routing_failures { block drc_report routed_report wired_before new_nets
   }
   return $failures
 }
+
+# Moves the half of a net's loads that lies farther from its driver to a new
+# buffer at that half's centre. The buffer is the driver's own cell when the
+# driver is a buffer, else FXI_ECO_SPLIT_BUFFER.
+proc eco_split_net { block net_name } {
+  set net [$block findNet $net_name]
+  if { $net == "NULL" } {
+    error "split: no net $net_name"
+  }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    set driver_master [[$driver getInst] getMaster]
+    set origin [eco_iterm_xy $driver]
+    set buffer [expr { [string match BUF* [$driver_master getName]] ? [$driver_master getName] : $::env(FXI_ECO_SPLIT_BUFFER) }]
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    if { $bterm == "" } {
+      error "split: net $net_name has no driver"
+    }
+    set box [$bterm getBBox]
+    set origin [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set buffer $::env(FXI_ECO_SPLIT_BUFFER)
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set xy [eco_iterm_xy $iterm]
+      set distance [expr { abs([lindex $xy 0] - [lindex $origin 0]) + abs([lindex $xy 1] - [lindex $origin 1]) }]
+      lappend loads [list $distance [$iterm getName] {*}$xy]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    error "split: net $net_name has [llength $loads] loads, nothing to split"
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr { [llength $loads] / 2 }] end]
+  set x 0
+  set y 0
+  set pins {}
+  foreach load $far {
+    set x [expr { $x + [lindex $load 2] }]
+    set y [expr { $y + [lindex $load 3] }]
+    lappend pins [get_pins [lindex $load 1]]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr { double($x) / [llength $far] / $dbu }] [expr { double($y) / [llength $far] / $dbu }]]
+  insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins -location $location
+  puts [format "split: %s, %d of %d loads to a %s at (%.2f, %.2f) um" $net_name [llength $far] \
+    [llength $loads] $buffer {*}$location]
+}
+
+proc eco_iterm_xy { iterm } {
+  set xy [$iterm getAvgXY]
+  if { [lindex $xy 0] } {
+    return [lrange $xy 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}

@@ -58,6 +58,20 @@ global_route -start_incremental
 if { $metal } {
   source $::env(FXI_FLOW_DIR)/eco_metal.tcl
 } else {
+  # SPLITS
+  # A net that flow/eco.tcl found over the slew limit after the swaps is
+  # over on its extracted wire, which the Steiner estimate of repair_design
+  # below may not see. Its loads farther from the driver are moved to a new
+  # buffer of the driver's kind at their centre, which halves the net.
+  set slew_nets_file $::env(RESULTS_DIR)/5_4_eco_slew_nets.txt
+  if { [file exists $slew_nets_file] } {
+    set stream [open $slew_nets_file]
+    set slew_nets [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach net_name $slew_nets {
+      eco_split_net $block $net_name
+    }
+  }
   set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
   if { $design_violations > 0 } {
     est::set_parasitics_src placement
@@ -175,11 +189,15 @@ if { [llength $rerouted] == 0 && $new_nets == 0 && $gone == 0 } {
   exit
 }
 
-# FXI_ECO_SKIP_ROUTE stops a trial of the metal-only mode here, with the
-# mapped design unrouted, since the route takes about two hours.
-if { $metal && [info exists ::env(FXI_ECO_SKIP_ROUTE)] && $::env(FXI_ECO_SKIP_ROUTE) } {
+# FXI_ECO_SKIP_ROUTE stops a trial of the stage here, with the repaired
+# design unrouted, since the route takes hours.
+if { [info exists ::env(FXI_ECO_SKIP_ROUTE)] && $::env(FXI_ECO_SKIP_ROUTE) } {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
-  eco_record "routing skipped, unrouted database 5_4_eco_unrouted.odb"
+  if { $metal } {
+    eco_record "routing skipped, unrouted database 5_4_eco_unrouted.odb"
+  } else {
+    puts "routing skipped, unrouted database 5_4_eco_unrouted.odb"
+  }
   exit
 }
 
