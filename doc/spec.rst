@@ -371,7 +371,7 @@ The spare cells have open outputs and constant inputs, so they are unobservable.
 Engineering changes
 -------------------
 
-The flow ends with an ECO stage, which repairs what the extracted routed database still misses and is then finished like the routing stage (``flow/eco.tcl``). In the base flow it may buffer, resize and swap a slew violator's driver to SLVT, since the base layers are not frozen yet, and a repair that changes no net keeps the routing as it was. Once the base layers are frozen, a change must be made in metal alone, and the stage then runs in its metal-only mode (``FXI_ECO_MODE=metal``) on a copy of the routed release database.
+The flow ends with an ECO stage, which repairs what the extracted routed database still misses and is then finished like the routing stage (``flow/eco.tcl``). In the base flow it may buffer, resize and swap a slew violator's driver to SLVT, since the base layers are not frozen yet, and a repair that changes no net keeps the routing as it was. After its swaps the stage times the design again on the same extracted parasitics, and every net still over the slew limit goes to the repair, which splits it with a buffer that takes the farther half of its loads (``flow/eco_repair.tcl``, section SPLITS). The flow's repair also keeps every net to 32 loads or fewer (flow SDC, section FANOUT), since the two nets that have left routing over the limit had about 100. Once the base layers are frozen, a change must be made in metal alone, and the stage then runs in its metal-only mode (``FXI_ECO_MODE=metal``) on a copy of the routed release database.
 
 - The metal-only mode never resizes a cell and never swaps one to another threshold, since either changes the base layers. It repairs hold with buffers, and setup only by rebuffering and load splitting.
 - Each cell that the repair adds is mapped onto the nearest free spare of the same function and equal or larger drive within 20 um of where the repair placed it, of the same threshold where one is in reach. The spare's inputs leave the tie net for the added cell's nets, its output takes the added cell's output net, and the added cell is removed. The design is then timed again from the spares' places, for up to three rounds.

@@ -81,10 +81,10 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 ## Open items
 
-Sign-off fails on the first item below. There is no `signoff/pending`: no locked limit is in question. These remain open:
+Sign-off fails on the first item below, which stands in `signoff/pending` with its figure. No locked limit is in question. These remain open:
 
 - **Max slew at FF (miss).** Sign-off's electrical check fails in func and shift at FF. Seven loads of `u_member3/u_corrupt/net6826` see up to 320.5 ps of slew (`_2240_/A`), against the Liberty limit of 320 ps. The net is one BUFx10 driving 101 loads north of the PLL ring. The ECO stage already swapped that driver to SLVT, and the loads are RVT, the Vt with the least input load, so only a buffer that splits the net or a stronger driver of another footprint can fix it. Either needs the ECO stage's repair and a new detailed route (about 2 h 45 min on 8 threads), then sign-off. These have not run (runs/trunk_width.rst).
-- The ECO stage swaps a slew violator's driver to its SLVT twin and does not time the design again afterwards. A swap that leaves the net over the limit therefore goes to the final stage unrepaired, as here.
+- The ECO stage now times the design again after its Vt swaps and splits every net still over the slew limit (4586e1e), and the flow's repair keeps nets to 32 loads. Neither has yet run on a full layout.
 - The device layers of the GDS (the cells' own shapes) outside sign-off's 52 windows of 10 um were read by no deck. In the trunk width run, the kit's deck read every metal and via layer of the die in five flattened cuts. It found no width marker and no marker of a rule beyond a stock block's, except at a cut's edge (runs/trunk_width.rst). Its runs with every layer, on the whole die and on a 66 by 102 um box, were still in the device rules after an hour and were stopped. The floorplan check measures every drawn wire, patch and strap width on M2 to M7 against the kit's width table. It reads the shapes one by one, not their merged outline, so an outline that only the merge gives a forbidden width would pass it. The cut reads are not part of `make signoff`. The deck's own M4.W.3 to M7.W.3 rules look only at pieces shorter than 641 nm: a 5 um M6 wire 64 nm wide drew no marker in a cut, and the width check rejects it.
 - The metal-only ECO has not been tried on the release database, so its configuration (`signoff/dinajpur_fxi_eco.toml`) has never given SIGNOFF PASS. Its trial (`make eco-metal`) needs a full detailed route of about two hours on top of the release run.
 - The ECO stage's route after a repair takes as long as the routing stage (2 h 12 min on 7 threads in the trial on the release database of release 1.2), since every signal net is routed again. Routing only the changed nets stopped with DRT-1231 in three trials. A fourth look found no new diagnosis: a route with `-no_pin_access` on release 1.4's database, whose stored access points equal a fresh pin access, still walked the whole die at 20.8 GB and was stopped in its first pass, so no changed-nets route is claimed.
