@@ -12,7 +12,8 @@ SCAN_CHAINS   ?= $(FLOW_REPORTS)/4_scan_chains.tsv
 CHECK_RUN = timeout 1800 $(ORFS) NUM_CORES=$(CHECK_THREADS) run
 
 .PHONY: check-final check-final-floorplan check-final-clock check-final-capture check-final-scan \
-  check-final-xcheck check-capture check-capture-negative check-ring-negative check-layer-negative check-width-negative
+  check-final-xcheck check-capture check-capture-negative check-ring-negative check-layer-negative check-width-negative \
+  check-eco-slew-negative
 
 # Every check runs, one at a time, and so does every bad input that a check
 # must reject. The target fails at the end if any of them did.
@@ -22,7 +23,7 @@ check-final:
 	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile.inc -j1 --keep-going \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF="$(CHECK_SPEF)" CHECK_WORK=$(CHECK_WORK) SCAN_CHAINS=$(SCAN_CHAINS) \
 	  check-final-floorplan check-final-clock check-final-capture check-final-scan check-final-xcheck \
-	  check-ring-negative check-layer-negative check-width-negative check-capture-negative
+	  check-ring-negative check-layer-negative check-width-negative check-capture-negative check-eco-slew-negative
 	@echo "check-final: every check passed on $(CHECK_ODB) and rejected its bad input"
 
 check-final-floorplan:
@@ -120,3 +121,30 @@ report-engine-paths:
 	$(CHECK_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/report_engine_paths.tcl RUN_LOG_NAME_STEM=$(CHECK_STEM)_engine_paths \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF="$(CHECK_SPEF)"
 	grep '^member ' $(FLOW_LOGS)/$(CHECK_STEM)_engine_paths.log
+
+# SLEW AFTER THE SWAPS
+# Under a design-wide slew limit of 250 ps (tests/cases/eco/tight_slew.sdc),
+# which the layout's larger nets break by more than a Vt swap mends, the ECO
+# stage must list the nets that its swaps leave over the limit, give them as
+# a reason for the repair, and split each of them. The trial runs on a copy
+# in a flow variant of its own and stops before routing.
+ECO_SLEW_VARIANT = eco_tight_slew
+ECO_SLEW_RESULTS = $(FLOW_WORK)/results/asap7/dinajpur_fxi/$(ECO_SLEW_VARIANT)
+ECO_SLEW_LOGS    = $(FLOW_WORK)/logs/asap7/dinajpur_fxi/$(ECO_SLEW_VARIANT)
+ORFS_ECO_SLEW    = timeout 3600 $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_SLEW_VARIANT),$(ORFS)) \
+  NUM_CORES=$(CHECK_THREADS)
+
+check-eco-slew-negative:
+	rm -rf $(ECO_SLEW_RESULTS) $(ECO_SLEW_LOGS) $(FLOW_WORK)/reports/asap7/dinajpur_fxi/$(ECO_SLEW_VARIANT)
+	mkdir -p $(ECO_SLEW_RESULTS) $(FLOW_WORK)/reports/asap7/dinajpur_fxi/$(ECO_SLEW_VARIANT)
+	cp $(CHECK_ODB) $(ECO_SLEW_RESULTS)/5_route.odb
+	cat $(FINAL_RESULTS)/6_final.sdc $(FLOW_ROOT)/tests/cases/eco/tight_slew.sdc > $(ECO_SLEW_RESULTS)/5_route.sdc
+	$(ORFS_ECO_SLEW) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^left over after the swaps: .* on net " $(ECO_SLEW_LOGS)/5_4_eco.log
+	grep -q "nets are over the slew limit after the swaps" $(ECO_SLEW_RESULTS)/5_4_eco_repair.txt
+	test -s $(ECO_SLEW_RESULTS)/5_4_eco_slew_nets.txt
+	$(ORFS_ECO_SLEW) run RUN_SCRIPT=$(FLOW_DIR)/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply FXI_ECO_SKIP_ROUTE=1
+	nets=$$(wc -l < $(ECO_SLEW_RESULTS)/5_4_eco_slew_nets.txt); \
+	  splits=$$(grep -c "^split: " $(ECO_SLEW_LOGS)/5_5_eco_apply.log); \
+	  test "$$nets" -eq "$$splits" || { echo "check-eco-slew-negative: $$nets nets listed, $$splits split"; exit 1; }; \
+	  echo "check-eco-slew-negative: the ECO stage listed and split $$nets nets that its swaps left over 250 ps"

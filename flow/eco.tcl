@@ -50,11 +50,7 @@ foreach line [split $slew_report "\n"] {
     incr unswapped
     continue
   }
-  set inst [$block findInst [file dirname $pin_name]]
-  if { $inst == "NULL" } {
-    error "cannot find the instance of $pin_name"
-  }
-  set driver [[[$inst findITerm [file tail $pin_name]] getNet] getFirstOutput]
+  set driver [eco_violator_driver $pin_name]
   if { $driver == "NULL" } {
     puts "note: $pin_name is driven by a port, no swap"
     incr unswapped
@@ -102,17 +98,20 @@ if { [dict size $swaps] > 0 } {
     if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin_name] } {
       continue
     }
-    set bterm [$block findBTerm $pin_name]
-    set inst [$block findInst [file dirname $pin_name]]
-    if { $bterm != "NULL" } {
-      set net [$bterm getNet]
-    } elseif { $inst != "NULL" } {
-      set net [[$inst findITerm [file tail $pin_name]] getNet]
-    } else {
-      error "cannot find the pin or port $pin_name"
+    set net [eco_violator_net $pin_name]
+    if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+      puts "left over after the swaps: [string trim $line], an output without loads that no split can mend"
+      incr unswapped
+      continue
     }
-    dict lappend left_over [$net getName] $pin_name
-    puts "left over after the swaps: [string trim $line] on net [$net getName]"
+    set net_name [get_full_name $net]
+    if { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      puts "left over after the swaps: [string trim $line] on clock net $net_name, left to the clock tree"
+      incr unswapped
+      continue
+    }
+    dict lappend left_over $net_name $pin_name
+    puts "left over after the swaps: [string trim $line] on net $net_name"
   }
   set stream [open $slew_nets_file w]
   dict for {net_name pins} $left_over {

@@ -92,52 +92,90 @@ proc eco_routing_failures { block drc_report routed_report wired_before new_nets
 }
 
 # Moves the half of a net's loads that lies farther from its driver to a new
-# buffer at that half's centre. The buffer is the driver's own cell when the
-# driver is a buffer, else FXI_ECO_SPLIT_BUFFER.
-proc eco_split_net { block net_name } {
-  set net [$block findNet $net_name]
-  if { $net == "NULL" } {
+# buffer at that half's centre, or puts a net's one load behind a buffer
+# halfway along it. The buffer is the driver's own cell when the
+# driver is a buffer, else FXI_ECO_SPLIT_BUFFER. Names are as the timing
+# reports print them; database names keep the netlist's escapes.
+proc eco_split_net { net_name } {
+  set net [get_nets -quiet $net_name]
+  if { [llength $net] != 1 } {
     error "split: no net $net_name"
   }
-  set driver [$net getFirstOutput]
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  set buffer $::env(FXI_ECO_SPLIT_BUFFER)
   if { $driver != "NULL" } {
-    set driver_master [[$driver getInst] getMaster]
     set origin [eco_iterm_xy $driver]
-    set buffer [expr { [string match BUF* [$driver_master getName]] ? [$driver_master getName] : $::env(FXI_ECO_SPLIT_BUFFER) }]
+    set driver_master [[$driver getInst] getMaster]
+    if { [string match BUF* [$driver_master getName]] } {
+      set buffer [$driver_master getName]
+    }
   } else {
-    set bterm [lindex [$net getBTerms] 0]
+    set bterm [lindex [$db_net getBTerms] 0]
     if { $bterm == "" } {
       error "split: net $net_name has no driver"
     }
     set box [$bterm getBBox]
     set origin [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    set buffer $::env(FXI_ECO_SPLIT_BUFFER)
   }
   set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      set xy [eco_iterm_xy $iterm]
-      set distance [expr { abs([lindex $xy 0] - [lindex $origin 0]) + abs([lindex $xy 1] - [lindex $origin 1]) }]
-      lappend loads [list $distance [$iterm getName] {*}$xy]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set xy [eco_iterm_xy [sta::sta_to_db_pin $pin]]
+    set distance [expr { abs([lindex $xy 0] - [lindex $origin 0]) + abs([lindex $xy 1] - [lindex $origin 1]) }]
+    lappend loads [list $distance $pin {*}$xy]
+  }
+  if { [llength $loads] == 0 } {
+    error "split: net $net_name has no load"
+  }
+  # A net of one load gets a repeater halfway along it.
+  if { [llength $loads] == 1 } {
+    set far $loads
+    set x [expr { ([lindex $loads 0 2] + [lindex $origin 0]) / 2 }]
+    set y [expr { ([lindex $loads 0 3] + [lindex $origin 1]) / 2 }]
+  } else {
+    set far [lrange [lsort -real -index 0 $loads] [expr { [llength $loads] / 2 }] end]
+    set x 0
+    set y 0
+    foreach load $far {
+      set x [expr { $x + [lindex $load 2] }]
+      set y [expr { $y + [lindex $load 3] }]
+    }
+    set x [expr { round(double($x) / [llength $far]) }]
+    set y [expr { round(double($y) / [llength $far]) }]
+  }
+
+  # The buffer is made in the database, where the timing graph follows it,
+  # and is placed where the legalization of the repair finds it a site.
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer]
+  if { $master == "NULL" } {
+    error "split: no cell $buffer"
+  }
+  set index 0
+  while { [$block findInst eco_split_$index] != "NULL" || [$block findNet eco_split_net_$index] != "NULL" } {
+    incr index
+  }
+  set inst [odb::dbInst_create $block $master eco_split_$index]
+  set new_net [odb::dbNet_create $block eco_split_net_$index]
+  $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+  $inst setPlacementStatus PLACED
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    switch [$mterm getIoType] {
+      INPUT { [$inst findITerm [$mterm getName]] connect $db_net }
+      OUTPUT { [$inst findITerm [$mterm getName]] connect $new_net }
     }
   }
-  if { [llength $loads] < 2 } {
-    error "split: net $net_name has [llength $loads] loads, nothing to split"
-  }
-  set far [lrange [lsort -real -index 0 $loads] [expr { [llength $loads] / 2 }] end]
-  set x 0
-  set y 0
-  set pins {}
   foreach load $far {
-    set x [expr { $x + [lindex $load 2] }]
-    set y [expr { $y + [lindex $load 3] }]
-    lappend pins [get_pins [lindex $load 1]]
+    set iterm [sta::sta_to_db_pin [lindex $load 1]]
+    $iterm disconnect
+    $iterm connect $new_net
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set location [list [expr { double($x) / [llength $far] / $dbu }] [expr { double($y) / [llength $far] / $dbu }]]
-  insert_buffer -buffer_cell $buffer -net [get_nets $net_name] -load_pins $pins -location $location
-  puts [format "split: %s, %d of %d loads to a %s at (%.2f, %.2f) um" $net_name [llength $far] \
-    [llength $loads] $buffer {*}$location]
+  puts [format "split: %s, %d of %d loads to %s (%s) at (%.2f, %.2f) um" $net_name [llength $far] \
+    [llength $loads] [$inst getName] $buffer [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
 }
 
 proc eco_iterm_xy { iterm } {
@@ -147,4 +185,36 @@ proc eco_iterm_xy { iterm } {
   }
   set box [[$iterm getInst] getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# The timing net of a pin or port named as the timing reports print it, or
+# an empty list for an output left open. Database names keep the netlist's
+# escapes, so the name goes through STA.
+proc eco_violator_net { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif { [llength [set port [get_ports -quiet $name]]] == 1 } {
+    set net [get_nets -quiet [[[sta::sta_to_db_port $port] getNet] getName]]
+  } else {
+    error "cannot find the pin or port $name"
+  }
+  if { $net eq "NULL" } {
+    return {}
+  }
+  return $net
+}
+
+# The database pin that drives a slew violation: the pin itself when it is
+# an output, else its net's driver, or NULL when a port drives the net.
+proc eco_violator_driver { name } {
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 1 && [get_property $pin direction] eq "output" } {
+    return [sta::sta_to_db_pin $pin]
+  }
+  set net [eco_violator_net $name]
+  if { $net eq "" } {
+    error "$name has no net"
+  }
+  return [[sta::sta_to_db_net $net] getFirstOutput]
 }

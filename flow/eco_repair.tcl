@@ -69,7 +69,7 @@ if { $metal } {
     set slew_nets [split [string trim [read $stream]] "\n"]
     close $stream
     foreach net_name $slew_nets {
-      eco_split_net $block $net_name
+      eco_split_net $net_name
     }
   }
   set design_violations [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
