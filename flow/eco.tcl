@@ -120,6 +120,8 @@ if { [dict size $swaps] > 0 } {
   close $stream
   puts [format "after the swaps: %d pins of %d nets over the slew limit" \
     [llength [concat {*}[dict values $left_over]]] [dict size $left_over]]
+} else {
+  puts "after the swaps: no swap made, nothing to time again"
 }
 
 # DECISION
