@@ -81,7 +81,7 @@ The block is flat, so the check of flat timing across a hierarchy does not apply
 
 ## Open items
 
-Sign-off fails on the first item below, which stands in `signoff/pending` with its figure. No locked limit is in question. These remain open:
+There is no `signoff/pending`: no locked limit is in question. These remain open:
 
 - **Max slew at FF (miss).** Sign-off's electrical check fails in func and shift at FF. Seven loads of `u_member3/u_corrupt/net6826` see up to 320.5 ps of slew (`_2240_/A`), against the Liberty limit of 320 ps. The net is one BUFx10 driving 101 loads north of the PLL ring. The ECO stage already swapped that driver to SLVT, and the loads are RVT, the Vt with the least input load, so only a buffer that splits the net or a stronger driver of another footprint can fix it. Either needs the ECO stage's repair and a new detailed route (about 2 h 45 min on 8 threads), then sign-off. These have not run (runs/trunk_width.rst).
 - The ECO stage now times the design again after its Vt swaps and splits every net still over the slew limit (4586e1e), and the flow's repair keeps nets to 32 loads. Neither has yet run on a full layout.
