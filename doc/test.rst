@@ -182,7 +182,7 @@ Final checks
 - ``scripts/scan_shift_sim.py`` on the netlist that it writes from ``6_final.odb``, with the chain order of ``4_scan_chains.tsv`` (``SCAN_CHAINS``);
 - ``scripts/xcheck_sim.sh``.
 
-It also runs the bad-input cases that the checks must reject: the PLL ring crossed by a foreign wire (``check-ring-negative``), a signal wire on M8 (``check-layer-negative``), the clock trunk's rule set to twice the minimum width on M6 and M7, the width that the kit's deck forbids (``check-width-negative``, ``tests/cases/floorplan/make_wide_trunk.tcl``), a late capture clock (``check-capture-negative``), and a design-wide slew limit of 250 ps, under which the ECO stage must list the nets that its Vt swaps leave over the limit and split each of them, in a flow variant of its own that stops before routing (``check-eco-slew-negative``, ``tests/cases/eco/tight_slew.sdc``). The openroad checks log to the flow's log folder under the database name (for example ``6_final_check_capture_slow.log``), and the two simulations to ``build/checks``. ``CHECK_ODB`` and ``CHECK_SPEF`` select another database, and an empty ``CHECK_SPEF`` estimates parasitics from placement. The openroad sessions take ``CHECK_THREADS`` threads (4).
+It also runs the bad-input cases that the checks must reject: the PLL ring crossed by a foreign wire (``check-ring-negative``), a signal wire on M8 (``check-layer-negative``), the clock trunk's rule set to twice the minimum width on M6 and M7, the width that the kit's deck forbids (``check-width-negative``, ``tests/cases/floorplan/make_wide_trunk.tcl``), a late capture clock (``check-capture-negative``), and a design-wide slew limit of 225 ps, under which the ECO stage must list the nets that its Vt swaps leave over the limit and split each of them, in a flow variant of its own that stops before routing (``check-eco-slew-negative``, ``tests/cases/eco/tight_slew.sdc``). The openroad checks log to the flow's log folder under the database name (for example ``6_final_check_capture_slow.log``), and the two simulations to ``build/checks``. ``CHECK_ODB`` and ``CHECK_SPEF`` select another database, and an empty ``CHECK_SPEF`` estimates parasitics from placement. The openroad sessions take ``CHECK_THREADS`` threads (4).
 
 Results
 -------

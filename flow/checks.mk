@@ -123,7 +123,7 @@ report-engine-paths:
 	grep '^member ' $(FLOW_LOGS)/$(CHECK_STEM)_engine_paths.log
 
 # SLEW AFTER THE SWAPS
-# Under a design-wide slew limit of 250 ps (tests/cases/eco/tight_slew.sdc),
+# Under a design-wide slew limit of 225 ps (tests/cases/eco/tight_slew.sdc),
 # which the layout's larger nets break by more than a Vt swap mends, the ECO
 # stage must list the nets that its swaps leave over the limit, give them as
 # a reason for the repair, and split each of them. The trial runs on a copy
@@ -147,4 +147,4 @@ check-eco-slew-negative:
 	nets=$$(wc -l < $(ECO_SLEW_RESULTS)/5_4_eco_slew_nets.txt); \
 	  splits=$$(grep -c "^split: " $(ECO_SLEW_LOGS)/5_5_eco_apply.log); \
 	  test "$$nets" -eq "$$splits" || { echo "check-eco-slew-negative: $$nets nets listed, $$splits split"; exit 1; }; \
-	  echo "check-eco-slew-negative: the ECO stage listed and split $$nets nets that its swaps left over 250 ps"
+	  echo "check-eco-slew-negative: the ECO stage listed and split $$nets nets that its swaps left over 225 ps"
