@@ -206,3 +206,13 @@ Each row is one flow run of the full design. Setup and hold are worst slack at S
      - 0
      - 60,861 (sign-off's placed cells, 1,920 spares)
      - 8,794
+   * - :doc:`fanout_limit` (fanout limit, re-timing after the ECO stage's swaps)
+     - flow of 4586e1e, ECO stage of 645087e; sign-off at 4e3e52b
+     - flow to the GDS; views, sign-off with ``--release`` (SIGNOFF PASS, 28 passed) and ``make check-final`` on the same database
+     - +64.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 61,564 (sign-off's placed cells, 1,920 spares)
+     - 8,824
