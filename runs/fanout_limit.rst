@@ -143,7 +143,7 @@ The kit's deck (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, as installed) ra
 
 The last five cuts cover the whole die (122.85 by 195.21 um) with overlaps of 2 um or more, so every point lies at least 1 um inside one of them. They ran three and two at a time, at low priority beside sign-off and ``make check-final``. Every other marker lies in a rule that sign-off counts as a stock block's (M1.S.2, M4.S.5, V1.S.4 and the via rules Vn.Mn+1.AUX.2 under the supply straps, among others). The device layers were left out of the cuts.
 
-CI (``env -u HOME THREADS=3 FLOW_THREADS=4 .ci/run`` in fresh clones) passed at 4586e1e (1,200 s) and at 645087e (974 s).
+CI (``env -u HOME THREADS=3 FLOW_THREADS=4 .ci/run`` in fresh clones) passed at 4586e1e (1,200 s), at 645087e (974 s) and at 8233c35 (896 s).
 
 Before and after
 ----------------

@@ -4,7 +4,7 @@ Dinajpur-FXI is the FlexE group skew and overhead impairment unit of a 400G test
 
 ![routed layout](runs/figures/routed.png)
 
-**Status: signed off.** The fanout limit run (runs/fanout_limit.rst) laid the block out from a clean checkout of 4586e1e, with the ECO stage of 645087e. On its database `signoff run --release` at 4e3e52b gave SIGNOFF PASS (28 groups passed; lock N/A in that checkout, and `signoff run --only lock` passed in the working checkout), and `make check-final` passed at 8502e9e. The layout before it, the trunk width run of 3e0ddf0, failed sign-off on max slew at FF by 0.5 ps on one net of 101 loads. The ECO stage had swapped that net's driver to SLVT and did not time the design again. It now does so after its swaps and splits every net still over the limit with a buffer (4586e1e, fd71fc0; `make check-eco-slew-negative` in `make check-final`), and the flow's repair splits every net of more than 32 loads (4586e1e). In the new layout the ECO stage found no slew violation, and the worst data slew is 278.4 ps at SS against 320 ps. The clock trunk keeps the kit's minimum width on M4 to M7 (6e6c4eb), which mends release 1.6's M6.W.3 fault. The floorplan check found all 581,702 wire, patch and strap widths on M2 to M7 in the kit's width table. The kit's deck, run on the whole die's metal and via layers in five cuts of the GDS, drew no width marker and no marker of a rule beyond a stock block's away from a cut's edge, and it drew M6.W.3 on a 64 nm M6 piece added at release 1.6's reported point. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in fresh clones of 4586e1e (1,200 s) and 645087e (974 s).
+**Status: signed off.** The fanout limit run (runs/fanout_limit.rst) laid the block out from a clean checkout of 4586e1e, with the ECO stage of 645087e. On its database `signoff run --release` at 4e3e52b gave SIGNOFF PASS (28 groups passed; lock N/A in that checkout, and `signoff run --only lock` passed in the working checkout), and `make check-final` passed at 8502e9e. The layout before it, the trunk width run of 3e0ddf0, failed sign-off on max slew at FF by 0.5 ps on one net of 101 loads. The ECO stage had swapped that net's driver to SLVT and did not time the design again. It now does so after its swaps and splits every net still over the limit with a buffer (4586e1e, fd71fc0; `make check-eco-slew-negative` in `make check-final`), and the flow's repair splits every net of more than 32 loads (4586e1e). In the new layout the ECO stage found no slew violation, and the worst data slew is 278.4 ps at SS against 320 ps. The clock trunk keeps the kit's minimum width on M4 to M7 (6e6c4eb), which mends release 1.6's M6.W.3 fault. The floorplan check found all 581,702 wire, patch and strap widths on M2 to M7 in the kit's width table. The kit's deck, run on the whole die's metal and via layers in five cuts of the GDS, drew no width marker and no marker of a rule beyond a stock block's away from a cut's edge, and it drew M6.W.3 on a 64 nm M6 piece added at release 1.6's reported point. CI (`.ci/run` with no HOME, THREADS=3 FLOW_THREADS=4) passed in fresh clones of 4586e1e (1,200 s), 645087e (974 s) and 8233c35 (896 s).
 
 ## Targets against results
 
